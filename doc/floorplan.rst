@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is laid out flat on the seven-layer ASAP7 stack. Data flows from west to east: points enter on the west edge beside the lanes, the eight bank tiles line the north and south core edges, the crossbar, collector and averaging sit between the bank rows, and the sorter, window and output slice fill the east of the middle band, next to the voxel port on the east edge. The spill tile sits at the east end of the north edge, under the spill port. The layout scripts are in ``flow/``, one for each stage, and ``flow/settings.tcl`` holds what they share. Every size below is computed by ``flow/floorplan.tcl`` from the netlist, so a new netlist moves them without an edit.
+The block is laid out flat on the seven-layer ASAP7 stack. Data flows from west to east: points enter on the west edge beside the lanes, the eight bank tiles line the north and south core edges, the crossbar, collector and averaging sit between the bank rows, and the sorter, window and output slice fill the east of the middle band, next to the voxel port on the east edge. The spill tile sits at the east end of the north edge, under the spill port. The layout scripts are in ``flow/``, one for each stage, and ``flow/settings.tcl`` holds what they share. The die and core outline is fixed at the RTL freeze. Every other size below is computed by ``flow/floorplan.tcl`` from the netlist.
 
 Technology
 ----------
@@ -11,34 +11,34 @@ Technology
 Die and core
 ------------
 
-The core is sized for 58% utilization, counting standard cells, taps and macros over the core area. The cell area is taken from the synthesized netlist with every flip-flop counted at the area of the scan flip-flop that replaces it after the floorplan. Taps are estimated from the row count alone, which leaves out the end caps beside the macros, so the floorplan report gives the measured count and the utilization that results.
+The outline was derived once, from the netlist of the RTL freeze (84,951 cells, window depth 14), and is fixed in ``flow/floorplan.tcl`` as the figures of the table. Repair, an ECO or a later synthesis run therefore can't move it. The specification's goal holds the die to 34,450 um² at most.
 
-With a core area :math:`A`, an aspect ratio of 1.5 for the die and a margin :math:`m` around the core, the die height :math:`h` solves :math:`(1.5h - 2m)(h - 2m) = A`. The core height is then rounded to a multiple of 2.16 um (eight rows), and the width to the 0.054 um site. The margin is 2.16 um, which is eight rows and forty sites, so the core corner lies on both grids and leaves room for the pins. Eight rows is also the least step that keeps the north macros' M4 pins on the M4 tracks (0.048 um pitch) when they sit flush with the core top, since the macro is 33.6 um tall.
+The core is sized for 58% utilization, counting standard cells, taps and macros over the core area. The cell area is taken from the synthesized netlist with every flip-flop counted at the area of the scan flip-flop that replaces it after the floorplan. With a core area :math:`A`, an aspect ratio of 1.5 for the die and a margin :math:`m` around the core, the die height :math:`h` solves :math:`(1.5h - 2m)(h - 2m) = A`. The core height is then rounded to a multiple of 2.16 um (eight rows), and the width to the 0.054 um site. The margin is 2.16 um, which is eight rows and forty sites, so the core corner lies on both grids and leaves room for the pins. Eight rows is also the least step that keeps the north macros' M4 pins on the M4 tracks (0.048 um pitch) when they sit flush with the core top, since the macro is 33.6 um tall. The taps were estimated from the row count, and the table gives the count that was placed.
 
-.. list-table:: Sizes for the netlist of run flow-2
+.. list-table:: Frozen outline, from the netlist of the RTL freeze (run flow-7)
    :header-rows: 1
 
    * - quantity
      - value
    * - standard cells, scan flip-flops counted
-     - 16,598 um²
+     - 13,854 um²
    * - macros (18 of 8.36 x 33.6 um)
      - 5,056 um²
-   * - taps and end caps (6,094 cells)
-     - 178 um²
-   * - core
-     - 238.086 x 157.680 um
+   * - taps and end caps (5,560 cells)
+     - 162 um²
+   * - core, from (2.160, 2.160) um
+     - 223.290 x 146.880 um
    * - die
-     - 242.406 x 162.000 um
+     - 227.610 x 151.200 um (34,414.6 um², aspect 1.505)
    * - utilization over the core
      - 58.15%
 
-The netlist of run flow-2 has 106,134 cells against about 85,000 in the Design plan, and the core grows with it.
+The floorplan target checks the die and core against these figures, and the die area against the goal, on every layout (``make targets-floorplan``).
 
 Regions
 -------
 
-The west strip holds the four lanes, the input slice, the APB registers and the configuration crossing. Its width is the area of those units at 58% over the core height, and the bank row starts at its east end. For run flow-2 the units take 2,681 um², which gives 29.3 um, and the first tile starts at x = 31.752 um.
+The west strip holds the four lanes, the input slice, the APB registers and the configuration crossing. Its width is the area of those units at 58% over the core height, and the bank row starts at its east end. For run flow-7 the units take 2,679 um², which gives 31.4 um, and the first tile starts at x = 35.208 um.
 
 A bank tile is two macros mirrored about a channel. The west macro is flipped (FN, ``MY`` in the database) and the east one is not (N, ``R0``), so both pin edges face the channel. Each east macro lies 23.058 um (427 sites) east of its west macro, which leaves a channel of 14.698 um. Banks 0 to 3 form the north row and banks 4 to 7 the south row, west to east, flush with the core edges. The macros are found by query under ``g_bank[b].u_bank`` and ``u_spill``, and of each pair the first name in sort order goes west.
 

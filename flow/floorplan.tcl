@@ -36,33 +36,22 @@ foreach inst [$block getInsts] {
   dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
 }
 
-# core and die
+# core and die, frozen at the RTL freeze: the outline of the frozen netlist
+# at 58% utilization and 3:2 (Floorplan, Die and core), kept for every later
+# netlist so that repair, an ECO or a synthesis change can't move it
 set utilization 0.58
-set aspect 1.5
-set tap_distance 25.0
-set tap_area [expr {0.108 * $row_height}]
 set margin 2.16
-set row_step [expr {8 * $row_height}]
-
-set core_height 0.0
-set core_width 0.0
-set tap_estimate 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $utilization}]
-  set die_height [expr {(2 * $margin * (1 + $aspect) + sqrt(pow(2 * $margin * (1 + $aspect), 2) - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
-  set core_height [expr {round(($die_height - 2 * $margin) / $row_step) * $row_step}]
-  set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-  set rows [expr {round($core_height / $row_height)}]
-  set tap_estimate [expr {$rows * (ceil($core_width / (2 * $tap_distance)) + 2) * $tap_area}]
-}
+set core_width 223.290
+set core_height 146.880
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set core_area [expr {$core_width * $core_height}]
 set core_llx $margin
 set core_lly $margin
 set core_urx [expr {$margin + $core_width}]
 set core_ury [expr {$margin + $core_height}]
 
-puts [format "floorplan: cells %.0f um2 (scan), macros %.0f um2, taps about %.0f um2" $cell_area $macro_area $tap_estimate]
+puts [format "floorplan: cells %.0f um2 (scan), macros %.0f um2, %.1f%% of the frozen core before taps" $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
@@ -163,6 +152,7 @@ foreach inst $macros {
 # rows and taps
 set macro_halo_x 1.0
 set macro_halo_y 0.54
+set tap_distance 25.0
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
@@ -227,8 +217,7 @@ foreach inst [$block getInsts] {
     incr tap_count
   }
 }
-set tap_area_placed [expr {$tap_count * $tap_area}]
-set core_area [expr {$core_width * $core_height}]
+set tap_area_placed [expr {$tap_count * 0.108 * $row_height}]
 set report [open $reports/floorplan.rpt w]
 dict for {unit area} $unit_area {
   puts $report [format "unit_area_um2 %s %.0f" $unit $area]

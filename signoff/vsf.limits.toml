@@ -77,3 +77,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_points_per_cycle"
 min = 3.0
+
+# outline at RTL freeze: 58% starting utilization, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 34450.0

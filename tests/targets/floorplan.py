@@ -15,6 +15,11 @@ ASPECT = 1.5
 # the core height is a whole number of 8-row steps (2.16 um) and the width
 # follows from the area, which moves the aspect by up to 0.02
 ASPECT_TOLERANCE = 0.02
+# the outline frozen at the RTL freeze (Floorplan, Die and core), and the
+# specification's goal on the die area
+DIE_UM = (227.610, 151.200)
+CORE_UM = (2.160, 2.160, 225.450, 149.040)
+DIE_AREA_MAX_UM2 = 34450.0
 MACRO_COUNT = 18
 MIN_CHANNEL_UM = 14.0
 # the chip's clock spine ends at the southwest corner, and 10 um along the
@@ -65,11 +70,17 @@ def check_utilization(verdicts, arguments, design, lef):
                    f"{UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g}, cells, taps and macros over "
                    f"{core_area:.0f} um2 of core", abs(measured - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT)
 
-    setting = flow_setting(arguments.flow_script, "aspect")
-    verdicts.check("die_aspect_setting", f"{setting:g}", f"{ASPECT:g} in {arguments.flow_script}",
-                   abs(setting - ASPECT) < 1e-6)
     die = design.die
     width, height = design.um(die[2] - die[0]), design.um(die[3] - die[1])
+    verdicts.check("die_outline_um", f"{width:.3f} x {height:.3f}",
+                   f"{DIE_UM[0]:.3f} x {DIE_UM[1]:.3f}, the frozen outline, from the origin",
+                   die[0] == 0 and die[1] == 0 and (width, height) == DIE_UM)
+    core_um = tuple(design.um(value) for value in core)
+    verdicts.check("core_outline_um", " ".join(f"{value:.3f}" for value in core_um),
+                   " ".join(f"{value:.3f}" for value in CORE_UM) + ", the frozen core",
+                   all(abs(a - b) < 0.0005 for a, b in zip(core_um, CORE_UM)))
+    verdicts.check("die_area_um2", f"{width * height:.1f}", f"at most {DIE_AREA_MAX_UM2:g}",
+                   width * height <= DIE_AREA_MAX_UM2)
     aspect = width / height
     verdicts.check("die_aspect", f"{aspect:.3f}",
                    f"{ASPECT:g} +- {ASPECT_TOLERANCE:g}, {width:.3f} um east-west by {height:.3f} um",
