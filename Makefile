@@ -16,6 +16,7 @@ REPORTS = $(FLOW_DIR)/reports
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= python3
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export PLATFORM_DIR
 export RESULTS_DIR = $(FLOW_DIR)
@@ -115,7 +116,13 @@ $(REPORTS)/%.png: $(FLOW_DIR)/%.odb
 	  $(OPENROAD) -no_splash -gui flow/picture.tcl > $(LOGS)/$*_picture.log 2>&1 || (tail -5 $(LOGS)/$*_picture.log; exit 1)
 	test -s $@
 
-pictures: $(addprefix $(REPORTS)/,1_floorplan.png 2_pdn.png 3_place.png 6_final.png)
+# the placement with each unit's cells in a colour of its own
+$(REPORTS)/3_place_units.png: $(FLOW_DIR)/3_place.odb flow/unit_picture.py
+	$(PICTURE_PYTHON) flow/unit_picture.py --def $(FLOW_DIR)/3_place.def --png $@ \
+	  $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef) \
+	  > $(LOGS)/3_place_units.log 2>&1 || (tail -5 $(LOGS)/3_place_units.log; exit 1)
+
+pictures: $(addprefix $(REPORTS)/,1_floorplan.png 2_pdn.png 3_place.png 3_place_units.png 6_final.png)
 
 # hand-off views for the chip: each corner's Liberty view in a session of its
 # own, the abstract, netlist and constraints with the slow one, and the
@@ -160,6 +167,10 @@ signoff: gds handoff
 	signoff run signoff/vsf.toml --out $(BUILD)/signoff/vsf
 
 .PHONY: test signoff
+
+# the Floorplan document's placement picture, committed
+doc/placement_units.png: $(REPORTS)/3_place_units.png
+	cp $< $@
 
 # the README's picture, committed: the final layout without the power grid
 doc/layout.png: $(FLOW_DIR)/6_final.def

@@ -3,6 +3,16 @@ Floorplan
 
 The block is laid out flat on the seven-layer ASAP7 stack. Data flows from west to east: points enter on the west edge beside the lanes, the eight bank tiles line the north and south core edges, the crossbar, collector and averaging sit between the bank rows, and the sorter, window and output slice fill the east of the middle band, next to the voxel port on the east edge. The spill tile sits at the east end of the north edge, under the spill port. The layout scripts are in ``flow/``, one for each stage, and ``flow/settings.tcl`` holds what they share. The die and core outline is fixed at the RTL freeze. Every other size below is computed by ``flow/floorplan.tcl`` from the netlist.
 
+.. figure:: placement_units.png
+   :width: 100%
+
+   Placement of run flow-7, with the cells of each unit in a colour of their own: lanes and input slice red, banks green, crossbar blue, eviction collector orange, averaging purple, beat merge and sorter cyan, window magenta, output slice lime, spill pink, APB registers and crossings teal, clock tree, repair buffers and top-level cells grey, macros dark grey. Written by ``flow/unit_picture.py`` (``make doc/placement_units.png``).
+
+.. figure:: layout.png
+   :width: 100%
+
+   Routed layout of run flow-7 without the power grid and M5 to M7 (``make doc/layout.png``).
+
 Technology
 ----------
 
