@@ -24,3 +24,4 @@ signoff-2,6_final,synthesized depth 14 final,met,0.0,met,0,0,,sign-off final1: e
 flow-6,6_final,synthesized depth 14 final,15.9,0.0,10.4,0,0,20227,feed points one M7 pitch east; layout as flow-5
 signoff-3,6_final,synthesized depth 14 final,met,0.0,met,0,0,,sign-off final2: all finished checks pass; ir VDD 2.38% VSS 2.74%; routing tool item; record row stale; every other check passes
 flow-7,6_final,synthesized depth 14 final,15.9,0.0,10.4,0,0,20227,outline frozen at 227.610 x 151.200 um; layout as flow-6
+routing-1,6_final,synthesized depth 14 final,,,,0,0,,sign-off routing alone: inside opens shorts top_layer top_supply_layer pass; rules stops at DRT-0233 (tool item)
