@@ -17,7 +17,11 @@ set sdc_file $::env(TARGET_SDC)
 set report_file $::env(TARGET_REPORT)
 set_thread_count [expr {[info exists ::env(TARGET_THREADS)] ? $::env(TARGET_THREADS) : 4}]
 
-# derived technology and the slow corner
+# derived technology and one corner, the slow one unless named
+set corner [expr {[info exists ::env(TARGET_CORNER)] ? $::env(TARGET_CORNER) : "SS"}]
+if {$corner ni {SS TT FF}} {
+  cannot_read "TARGET_CORNER $corner is none of SS, TT and FF"
+}
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -25,13 +29,13 @@ set lef_files [list $platform/lef/asap7_tech_1x_201209.lef \
 set lib_files {}
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
-    lappend lib_files {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+    lappend lib_files {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
   }
-  lappend lib_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  lappend lib_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 lappend lib_files $platform/lib/NLDM/fakeregfile_128x64.lib
 if {[llength $lib_files] != 11} {
-  cannot_read "expected 11 slow-corner Liberty files in $platform, found [llength $lib_files]"
+  cannot_read "expected 11 Liberty files of corner $corner in $platform, found [llength $lib_files]"
 }
 foreach file [concat $lef_files $lib_files [list $def_file $sdc_file]] {
   if {![file isfile $file] || [file size $file] == 0} {
@@ -63,7 +67,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
 }
 
 set report [open $report_file w]
-puts $report "# clock pin, clock, kind, late latency in ps at the slow corner"
+puts $report "# clock pin, clock, kind, late latency in ps at corner $corner"
 set failed 0
 
 foreach clock_name {clk pclk} {
@@ -145,6 +149,9 @@ foreach clock_name {clk pclk} {
     incr failed
   }
 
+  set mean [expr {[tcl::mathop::+ {*}$register_latency] / [llength $register_latency]}]
+  puts [format "note: %s mean register latency %.1f ps, the reference of the port budgets" $clock_name $mean]
+
   # the tree clocks the macros ahead of their bank registers on purpose, so
   # their pins count toward the insertion delay but not toward the skew
   if {[llength $macro_latency] > 0} {
@@ -154,5 +161,5 @@ foreach clock_name {clk pclk} {
 }
 close $report
 
-puts "note: late latencies at the slow corner with the SDC's derates, parasitics extracted from $def_file"
+puts "note: late latencies at corner $corner with the SDC's derates, parasitics extracted from $def_file"
 exit [expr {$failed > 0 ? 1 : 0}]

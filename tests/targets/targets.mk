@@ -30,9 +30,14 @@ define target_log
 	  exit $$status
 endef
 
+# insertion and skew at the slow corner, and again at the fast one for the
+# chip's tree
 targets-clock:
 	$(call target_log,clock,PLATFORM_DIR=$(PLATFORM_DIR) TARGET_DEF=$(TARGETS_ROUTED_DEF) TARGET_SDC=$(TARGETS_SDC) \
 	  TARGET_REPORT=$(TARGETS_DIR)/clock_latency.rpt TARGET_THREADS=$(TARGETS_THREADS) \
+	  $(TARGETS_OPENROAD) -no_splash -exit tests/targets/clock_tree.tcl)
+	$(call target_log,clock_ff,PLATFORM_DIR=$(PLATFORM_DIR) TARGET_DEF=$(TARGETS_ROUTED_DEF) TARGET_SDC=$(TARGETS_SDC) \
+	  TARGET_REPORT=$(TARGETS_DIR)/clock_latency_ff.rpt TARGET_THREADS=$(TARGETS_THREADS) TARGET_CORNER=FF \
 	  $(TARGETS_OPENROAD) -no_splash -exit tests/targets/clock_tree.tcl)
 
 targets-slvt:
