@@ -16,6 +16,8 @@ The self-checking testbench ``vsf_tb`` drives the block through its ports only a
      - the stimulus generators, each a method of one class
    * - ``tb/vsf_tb.sv``
      - clocks, port drivers, monitors, scoreboard, APB master and the test sequences
+   * - ``tb/vsf_reset_checks.sv``
+     - the port rules around each reset, checked in every run from any start state
 
 The generators are class methods rather than module functions because the simulator inlines a module function at every call site. With the code fold's bit loops copied into each call, the bench took 13 minutes to build. As class methods it builds in about two and a half minutes.
 
@@ -73,6 +75,15 @@ The bench numbers the clock edges that follow each edge of a reset pin and deriv
 ``STATUS.CORE_RESET`` keeps the window of two to four ``pclk`` cycles that the Interface specification gives it. An access in flight when ``presetn`` falls completes if ``apb_pready`` is high on the first or second edge and is otherwise lost. Processes woken by a ``pclk`` edge take its number from the simulation time, because the monitor may not yet have counted it.
 
 A run prints ``BENCH PASS`` as its last line only if every check held and at least one frame was checked. Otherwise it prints ``BENCH FAIL`` and calls ``$error``. A watchdog ends a run after 3 ms of simulated time, and every wait for frames, beats or an APB access has its own limit.
+
+Start state and assertion enabling
+----------------------------------
+
+``make sim-starts`` runs the bench from random and all-ones register values, and ``make sim-x`` from unknown ones. A domain's state is defined only from the first edge on which its registers are reset. Before that edge its synchronized reset can be high or unknown while the pin is already low.
+
+The assertions of the RTL apply from the first edge of their clock on which the module's synchronized reset is low. Each module with assertions sets a flag on that edge, in code that synthesis does not read (``ifndef SYNTHESIS``). An assertion is disabled while the reset is low and until the flag, as sampled before an edge, is set. After the first reset edge only the reset disables it, as before, so no cycle of grace is added.
+
+``tb/vsf_reset_checks.sv`` checks the port rules of the Interface specification (section Resets) from any start and in all runs, whatever the test does. ``s_pts_tready``, ``m_vox_tvalid`` and ``m_spl_tvalid`` must be low on each ``clk`` edge, and ``apb_pready`` on each ``pclk`` edge, on which the domain is surely in reset. That is from the third edge after the pin falls, or the fourth when the fall comes less than 50 ps before an edge or on it, up to the fourth edge after the pin rises. The pins are low from time 0, which counts as a fall on an edge, because a pin that is low from the start gives the synchronizer no edge and its catch flip-flops then clear only on the first clock edge. Edges with ``scan_mode`` high are not judged, since the pins then drive the resets directly. A run also fails when a pin rises before the minimum reset length of the Interface specification. The module reports through assertions, which stop a Verilator run and make the four-state run exit with an error.
 
 Workload
 --------
@@ -231,7 +242,7 @@ These figures were measured in Verilator on the RTL with ``WINDOW_DEPTH`` 14, at
      - 33,652
      -
 
-The twelve runs take 11.2 s together. All twelve passed, and so did sign-off's bench check, which builds and runs them in 101 s. ``make sim-starts`` passed the 24 runs from random start states. The 12 runs from all ones stop on the first ``clk`` edge, and the four-state run ends with ``BENCH PASS`` but fails, both on assertions of the RTL (see Not covered). Line coverage was not measured again for this revision of the bench.
+The twelve runs take 11.2 s together. All twelve passed, and so did sign-off's bench check, which builds and runs them in 101 s. ``make sim-starts`` passes all 36 runs, from two random start states and from all ones, and the four-state run passes with no assertion failure (run reset-1). Line coverage was not measured again for this revision of the bench.
 
 The reset run reads ``s_pts_tready`` as 1, 1, 0, 0, 0 on the five ``clk`` edges after ``rst_n`` falls, and ``STATUS.CORE_RESET`` as 0, 0, 0, 1, 1, 1 on the ``pclk`` edges 1 to 6 after ``rst_n`` falls and 1, 1, 1, 1, 0, 0 after it rises. A read due on the third edge after ``presetn`` falls is lost, and reads set up in an APB reset end on the sixth edge after its release. In ``config``, the APPLY was lost when ``presetn`` fell three edges before its completion and completed in the six other cases, and every probe frame matched the old set or the whole new one.
 
@@ -297,8 +308,6 @@ Which voxels spill is not predicted. The spill rule is checked at the end of eac
 The probe frames of the sweeps and of the APB reset case in ``config`` tell the sets apart by origin, scale, box and ``MIN_COUNT``. They cannot detect a mixed ``EMIT_LEVEL``, which changes only the split between the streams.
 
 Beats of four points that each make one key or more run at 0.808 beats a cycle at every ``EMIT_LEVEL`` from 4 to ``WINDOW_DEPTH - 4``, so the window depth is not the limit. The Interface specification gives no rate for such streams apart from the three points a cycle of scan-ordered input, which they meet with 3.230.
-
-The RTL's assertions in the bank and the crossbar are disabled by the synchronized core reset, which has no value from a random or all-ones start until the second ``clk`` edge. From all ones, and in four states, they fail on the first two edges, before the core is in reset. With assertions left out of the build, the twelve runs from all ones pass. This stays open until the RTL disables them for that time.
 
 The split marks after a core reset are checked only by the 1,024 lone points of ``reset`` and by the runs from random start states. Scan shift and capture are covered by the scan shift script, not by this bench.
 

@@ -383,10 +383,21 @@ module vsf_bank
   assign idle = ~(flushing | issue_valid | read_valid | update_valid | write_valid | ev_valid);
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !q_valid || bank_of(q_update.code) == 3'(BANK));
-  assert property (@(posedge clk) disable iff (!rst_n) !(flushing && q_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'(CREDITS));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && queue_used[QUEUE_DEPTH-1]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !ev_valid));
+`ifndef SYNTHESIS
+  // The checks are enabled by the first edge with rst_n low, because from an
+  // unknown start rst_n can be high on the first edges while the state is
+  // still undefined. The flag is taken as sampled before each edge.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !$sampled(reset_seen)) !q_valid || bank_of(q_update.code) == 3'(BANK));
+  assert property (@(posedge clk) disable iff (!rst_n || !$sampled(reset_seen)) !(flushing && q_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !$sampled(reset_seen)) credits <= 3'(CREDITS));
+  assert property (@(posedge clk) disable iff (!rst_n || !$sampled(reset_seen)) !(push && !pop && queue_used[QUEUE_DEPTH-1]));
+  assert property (@(posedge clk) disable iff (!rst_n || !$sampled(reset_seen)) !(pop && !ev_valid));
+`endif
 
 endmodule

@@ -81,8 +81,17 @@ module vsf_crossbar
     end
   end
 
-  // the waiting counts must agree with the lanes still to push
-  assert property (@(posedge clk) !rst_n || !advance || (pushed | ~pending) == '1);
+  // the waiting counts must agree with the lanes still to push, once rst_n
+  // has been low on an edge
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!$sampled(reset_seen)) !rst_n || !advance || (pushed | ~pending) == '1);
+`endif
 
   // waiting counts of the next cycle
   logic [DEPTH-1:0] waiting_next [BANKS];

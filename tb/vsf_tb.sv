@@ -1,5 +1,6 @@
 `include "vsf_model_pkg.sv"
 `include "vsf_stimulus_pkg.sv"
+`include "vsf_reset_checks.sv"
 
 module vsf_tb;
   import vsf_model_pkg::*;
@@ -99,6 +100,8 @@ module vsf_tb;
     .scan_in      (scan_in),
     .scan_out     (scan_out)
   );
+
+  vsf_reset_checks reset_checks (.*);
 
   // run state
   string test_name;
