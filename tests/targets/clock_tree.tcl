@@ -6,13 +6,14 @@ proc cannot_read {message} {
   exit 2
 }
 
-foreach name {PLATFORM_DIR TARGET_DEF TARGET_SDC TARGET_REPORT} {
+foreach name {PLATFORM_DIR TARGET_DEF TARGET_SPEF TARGET_SDC TARGET_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     cannot_read "$name is not set"
   }
 }
 set platform $::env(PLATFORM_DIR)
 set def_file $::env(TARGET_DEF)
+set spef_file $::env(TARGET_SPEF)
 set sdc_file $::env(TARGET_SDC)
 set report_file $::env(TARGET_REPORT)
 set_thread_count [expr {[info exists ::env(TARGET_THREADS)] ? $::env(TARGET_THREADS) : 4}]
@@ -37,7 +38,7 @@ lappend lib_files $platform/lib/NLDM/fakeregfile_128x64.lib
 if {[llength $lib_files] != 11} {
   cannot_read "expected 11 Liberty files of corner $corner in $platform, found [llength $lib_files]"
 }
-foreach file [concat $lef_files $lib_files [list $def_file $sdc_file]] {
+foreach file [concat $lef_files $lib_files [list $def_file $spef_file $sdc_file]] {
   if {![file isfile $file] || [file size $file] == 0} {
     cannot_read "$file is missing or empty"
   }
@@ -62,8 +63,9 @@ if {[catch {read_sdc $sdc_file} message]} {
 }
 set_propagated_clock [all_clocks]
 
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-  cannot_read "extraction: $message"
+# the parasitics that sign-off times, extracted from the same DEF
+if {[catch {read_spef $spef_file} message]} {
+  cannot_read "$spef_file: $message"
 }
 
 set report [open $report_file w]
@@ -102,6 +104,21 @@ foreach clock_name {clk pclk} {
   if {[llength $registers] == 0} {
     cannot_read "no register is clocked by $clock_name"
   }
+
+  # Latency counts from the clock pin. The constraints put the neighbour's
+  # driving cell on the pin for its transition, and its delay, which lies
+  # outside the block, is taken off every arrival.
+  set first [lindex $registers 0]
+  set path_file $report_file.$clock_name.path
+  report_checks -from $first -path_delay max -format full_clock_expanded -digits 3 > $path_file
+  set handle [open $path_file]
+  set path [read $handle]
+  close $handle
+  if {![regexp -line "^\\s*(-?\[0-9.\]+)\\s+(-?\[0-9.\]+)\\s+\\^\\s+$clock_name \\(in\\)" $path -> driver at_pin]} {
+    cannot_read "no arrival at the $clock_name pin in the path from [get_full_name $first]"
+  }
+  set rise [expr {$rise + $at_pin}]
+  puts [format "note: %s arrives at its pin %.1f ps after the edge, through the neighbour's driving cell" $clock_name $at_pin]
 
   set register_latency {}
   set macro_latency {}
@@ -161,5 +178,5 @@ foreach clock_name {clk pclk} {
 }
 close $report
 
-puts "note: late latencies at corner $corner with the SDC's derates, parasitics extracted from $def_file"
+puts "note: late latencies at corner $corner with the SDC's derates, parasitics from $spef_file"
 exit [expr {$failed > 0 ? 1 : 0}]

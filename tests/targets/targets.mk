@@ -11,6 +11,7 @@ TARGETS_FLOORPLAN_DEF ?= $(FLOW_DIR)/1_floorplan.def
 TARGETS_PLACED_DEF ?= $(FLOW_DIR)/3_place.def
 TARGETS_ROUTED_DEF ?= $(FLOW_DIR)/6_final.def
 TARGETS_GDS ?= $(FLOW_DIR)/6_final.gds
+TARGETS_SPEF ?= build/handoff/vsf.spef
 TARGETS_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 TARGETS_SDC ?= constraints/vsf_func.sdc
 TARGETS_FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
@@ -32,11 +33,11 @@ endef
 
 # insertion and skew at the slow corner, and again at the fast one for the
 # chip's tree
-targets-clock:
-	$(call target_log,clock,PLATFORM_DIR=$(PLATFORM_DIR) TARGET_DEF=$(TARGETS_ROUTED_DEF) TARGET_SDC=$(TARGETS_SDC) \
+targets-clock: $(TARGETS_SPEF)
+	$(call target_log,clock,PLATFORM_DIR=$(PLATFORM_DIR) TARGET_DEF=$(TARGETS_ROUTED_DEF) TARGET_SPEF=$(TARGETS_SPEF) TARGET_SDC=$(TARGETS_SDC) \
 	  TARGET_REPORT=$(TARGETS_DIR)/clock_latency.rpt TARGET_THREADS=$(TARGETS_THREADS) \
 	  $(TARGETS_OPENROAD) -no_splash -exit tests/targets/clock_tree.tcl)
-	$(call target_log,clock_ff,PLATFORM_DIR=$(PLATFORM_DIR) TARGET_DEF=$(TARGETS_ROUTED_DEF) TARGET_SDC=$(TARGETS_SDC) \
+	$(call target_log,clock_ff,PLATFORM_DIR=$(PLATFORM_DIR) TARGET_DEF=$(TARGETS_ROUTED_DEF) TARGET_SPEF=$(TARGETS_SPEF) TARGET_SDC=$(TARGETS_SDC) \
 	  TARGET_REPORT=$(TARGETS_DIR)/clock_latency_ff.rpt TARGET_THREADS=$(TARGETS_THREADS) TARGET_CORNER=FF \
 	  $(TARGETS_OPENROAD) -no_splash -exit tests/targets/clock_tree.tcl)
 
