@@ -124,47 +124,127 @@ $(REPORTS)/3_place_units.png: $(FLOW_DIR)/3_place.odb flow/unit_picture.py
 
 pictures: $(addprefix $(REPORTS)/,1_floorplan.png 2_pdn.png 3_place.png 3_place_units.png 6_final.png)
 
-# hand-off views for the chip: each corner's Liberty view in a session of its
-# own, the abstract, netlist and constraints with the slow one, and the
-# routed GDS and parasitics as they are
+# hand-off views for the chip, from the final database: the parasitics as
+# sign-off extracts them, each corner's Liberty view and each mode's
+# constraints in a session of their own, the abstract with the slow corner,
+# and the GDS and the proved netlist as the flow wrote them
 VIEWS_DIR = $(BUILD)/handoff
 VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEW_RULES ?= $(KIT_DIR)/rcx_patterns.rules
 
-$(VIEWS_DIR)/vsf_%.lib: $(FLOW_DIR)/6_final.odb flow/handoff.tcl $(COMMON_INPUTS)
+define view_log
 	@mkdir -p $(VIEWS_DIR) $(LOGS)
-	VIEW_PROCESS=$$(echo $* | tr a-z A-Z) VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/handoff.tcl \
-	  > $(LOGS)/handoff_$*.log 2>&1 || (tail -20 $(LOGS)/handoff_$*.log; exit 1)
+	$(2) > $(LOGS)/handoff_$(1).log 2>&1 || (tail -20 $(LOGS)/handoff_$(1).log; exit 1)
+endef
+
+$(VIEWS_DIR)/vsf.spef: $(FLOW_DIR)/6_final.def flow/handoff.tcl | $(PLATFORM_DIR)/.done
+	$(call view_log,spef,VIEW_STEP=parasitics VIEW_RULES=$(VIEW_RULES) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PIN) $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/handoff.tcl)
 	test -s $@
 
-handoff: $(addprefix $(VIEWS_DIR)/vsf_,$(addsuffix .lib,$(VIEW_CORNERS))) $(FLOW_DIR)/6_final.gds
-	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/vsf.gds
-	cp $(FLOW_DIR)/6_final.spef $(VIEWS_DIR)/vsf.spef
-	cp constraints/vsf_shift.sdc $(VIEWS_DIR)/vsf_shift.sdc
-	test -s $(VIEWS_DIR)/vsf.lef && test -s $(VIEWS_DIR)/vsf.v && test -s $(VIEWS_DIR)/vsf_func.sdc
+$(VIEWS_DIR)/vsf_%.lib: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/vsf.spef flow/handoff.tcl $(COMMON_INPUTS)
+	$(call view_log,$*,VIEW_STEP=timing VIEW_PROCESS=$$(echo $* | tr a-z A-Z) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PNR_RUN) flow/handoff.tcl)
+	test -s $@
+
+$(VIEWS_DIR)/vsf_%.sdc: $(FLOW_DIR)/6_final.def $(VIEWS_DIR)/vsf.spef flow/handoff.tcl $(COMMON_INPUTS)
+	$(call view_log,$*,VIEW_STEP=constraints VIEW_MODE=$* VIEW_PROCESS=SS VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PIN) $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/handoff.tcl)
+	test -s $@
+
+$(VIEWS_DIR)/vsf.lef: $(VIEWS_DIR)/vsf_ss.lib
+	test -s $@
+
+$(VIEWS_DIR)/vsf.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/vsf.v: $(FINAL_NETLIST)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+VIEWS = $(addprefix $(VIEWS_DIR)/,vsf.gds vsf.v vsf.spef vsf.lef $(VIEW_CORNERS:%=vsf_%.lib) $(VIEW_MODES:%=vsf_%.sdc))
+
+handoff: $(VIEWS)
 	ls -l $(VIEWS_DIR)
+
+# the checker, each mode's written constraints read back against the
+# project's own at SS, and the views read back in a top against the block's
+# own timing at every corner
+HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+HANDOFF_TIMING = tests/handoff/paths.tcl flow/settings.tcl
+
+define handoff_session
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(2) HANDOFF_FIGURES=$@ $(PIN) $(OPENROAD) -no_splash -threads $(THREADS) -exit $(3) \
+	  > $(HANDOFF_CHECK_DIR)/$(1).log 2>&1 || (tail -20 $(HANDOFF_CHECK_DIR)/$(1).log; exit 1)
+endef
+
+# project_MODE_CORNER and written_MODE_CORNER: the flat block on the hand-off
+# netlist and parasitics, with the project's constraints or the written ones
+$(HANDOFF_CHECK_DIR)/project_%.txt: $(VIEWS_DIR)/vsf.v $(VIEWS_DIR)/vsf.spef $(COMMON_INPUTS) \
+  tests/handoff/block_timing.tcl $(HANDOFF_TIMING)
+	$(call handoff_session,project_$*,HANDOFF_CORNER=$$(echo $(lastword $(subst _, ,$*)) | tr a-z A-Z) \
+	  HANDOFF_SDC=constraints/vsf_$(firstword $(subst _, ,$*)).sdc $(if $(filter func_%,$*),HANDOFF_ARCS=1) \
+	  HANDOFF_NETLIST=$(VIEWS_DIR)/vsf.v HANDOFF_SPEF=$(VIEWS_DIR)/vsf.spef,tests/handoff/block_timing.tcl)
+
+$(HANDOFF_CHECK_DIR)/written_%.txt: $(VIEWS_DIR)/vsf.v $(VIEWS_DIR)/vsf.spef $(VIEW_MODES:%=$(VIEWS_DIR)/vsf_%.sdc) \
+  tests/handoff/block_timing.tcl $(HANDOFF_TIMING)
+	$(call handoff_session,written_$*,HANDOFF_CORNER=$$(echo $(lastword $(subst _, ,$*)) | tr a-z A-Z) \
+	  HANDOFF_SDC=$(VIEWS_DIR)/vsf_$(firstword $(subst _, ,$*)).sdc \
+	  HANDOFF_NETLIST=$(VIEWS_DIR)/vsf.v HANDOFF_SPEF=$(VIEWS_DIR)/vsf.spef,tests/handoff/block_timing.tcl)
+
+$(HANDOFF_CHECK_DIR)/view_%.txt: $(HANDOFF_CHECK_DIR)/project_func_%.txt $(VIEWS_DIR)/vsf_%.lib $(VIEWS_DIR)/vsf.lef \
+  tests/handoff/readback.tcl tests/handoff/vsf_top.v tests/handoff/vsf_top.sdc $(HANDOFF_TIMING)
+	$(call handoff_session,view_$*,HANDOFF_CORNER=$$(echo $* | tr a-z A-Z) HANDOFF_BLOCK=$< \
+	  HANDOFF_LIBERTY=$(VIEWS_DIR)/vsf_$*.lib HANDOFF_LEF=$(VIEWS_DIR)/vsf.lef,tests/handoff/readback.tcl)
+
+HANDOFF_FIGURES = $(addprefix $(HANDOFF_CHECK_DIR)/,$(sort $(VIEW_MODES:%=project_%_ss.txt) \
+  $(VIEW_CORNERS:%=project_func_%.txt)) $(VIEW_MODES:%=written_%_ss.txt) $(VIEW_CORNERS:%=view_%.txt))
+
+handoff-check: $(VIEWS) $(HANDOFF_FIGURES)
+	@failed=""; \
+	$(TARGETS_PYTHON) tests/handoff/check_views.py --views $(VIEWS_DIR) --routed-def $(FLOW_DIR)/6_final.def \
+	  --sources $(REPORTS)/power_sources.toml --proved-netlist $(FINAL_NETLIST) --flow-gds $(FLOW_DIR)/6_final.gds \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --kit-libraries $(PLATFORM_DIR)/lib/NLDM || failed="$$failed views"; \
+	$(TARGETS_PYTHON) tests/handoff/compare_timing.py --dir $(HANDOFF_CHECK_DIR) \
+	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) || failed="$$failed timing"; \
+	if [ -n "$$failed" ]; then echo "handoff-check failed:$$failed"; exit 1; fi; \
+	echo "handoff-check: every check passed"
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(PLATFORM_DIR)
 
 FORCE:
 
-.PHONY: all platform floorplan pdn place cts groute droute final gds eco pictures handoff clean-flow FORCE
+.PHONY: all platform floorplan pdn place cts groute droute final gds eco pictures handoff handoff-check clean-flow FORCE
 
-# continuous integration: bench and mutants, the flow at full size, its
+# continuous integration: bench, mutants and coverage, the flow at full size, its
 # violations and slack, equivalence, the early constraint check, and the
 # floorplan and scan targets
 test:
-	signoff run signoff/vsf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run signoff/vsf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 	$(MAKE) final
 	python3 tests/ci/flow_check.py --summary $(FLOW_DIR)/reports/6_final.summary.rpt --drc $(FLOW_DIR)/reports/5_2_droute.drc.rpt
 	$(MAKE) equiv-final
 	signoff run signoff/vsf.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) targets-ci
 
-# every level from a clean checkout to GDS, the sign-off and the own checks
+# every level from a clean checkout to GDS, the own checks and the sign-off;
+# every check runs, and the failures are listed at the end
+OWN_CHECKS = targets scan-shift equiv-final sim-x sim-starts handoff-check
+SIGNOFF_FLAGS ?=
+
 signoff: gds handoff
-	$(MAKE) targets scan-shift equiv-final
-	signoff run signoff/vsf.toml --out $(BUILD)/signoff/vsf
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/vsf.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vsf || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every own check passed, and sign-off did not fail"
 
 .PHONY: test signoff
 

@@ -26,3 +26,4 @@ signoff-3,6_final,synthesized depth 14 final,met,0.0,met,0,0,,sign-off final2: a
 flow-7,6_final,synthesized depth 14 final,15.9,0.0,10.4,0,0,20227,outline frozen at 227.610 x 151.200 um; layout as flow-6
 routing-1,6_final,synthesized depth 14 final,,,,0,0,,sign-off routing alone: inside opens shorts top_layer top_supply_layer pass; rules stops at DRT-0233 (tool item)
 clock-1,6_final,synthesized depth 14 final,,,,,,,clock target on sign-off's parasitics: clk 367.2 ps insertion 34.1 ps skew at SS; earlier 251.1 ps withdrawn
+handoff-1,6_final,synthesized depth 14 final,,,,,,,hand-off views from the final database; 53 view items pass; read-back arcs within 2 ps at SS TT FF
