@@ -141,3 +141,8 @@ Floorplan and clock tree
 ------------------------
 
 The die is a 3:2 rectangle, long side east to west, with data flowing from west to east: points enter on the west edge beside the lanes, bank tiles line the north and south edges, the window and output slice sit in the east half of the middle band, voxels leave on the east edge, and the spill tile sits on the north edge with its port above it. The clock enters at the southwest corner and runs on a buffered trunk to a tap near the centre of the register mass. The Floorplan document derives the sizes, the power grid and the clock tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 89a1260, with ``WINDOW_DEPTH`` at 14 and 84,951 cells by synthesis. The die and core outline was fixed from that netlist (Floorplan, Die and core). From the freeze on, a change to ``rtl/`` names its reason in its commit message and in a run record: a failing test, a report line or a row of the Design review. Timing that moves after the freeze is mended by a scripted ECO on the routed database, not by an RTL edit.
