@@ -242,7 +242,7 @@ These figures were measured in Verilator on the RTL with ``WINDOW_DEPTH`` 14, at
      - 33,652
      -
 
-The twelve runs take 11.2 s together. All twelve passed, and so did sign-off's bench check, which builds and runs them in 101 s. ``make sim-starts`` passes all 36 runs, from two random start states and from all ones, and the four-state run passes with no assertion failure (run reset-1). Line coverage was not measured again for this revision of the bench.
+The twelve runs take 8.6 s together (``make sim``). All twelve passed. ``make sim-starts`` passes all 36 runs, from two random start states and from all ones, and the four-state run passes with no assertion failure (run reset-1). Sign-off's coverage check reached 926 of 926 lines and 335 of 335 branches on this bench (run mutants-2).
 
 The reset run reads ``s_pts_tready`` as 1, 1, 0, 0, 0 on the five ``clk`` edges after ``rst_n`` falls, and ``STATUS.CORE_RESET`` as 0, 0, 0, 1, 1, 1 on the ``pclk`` edges 1 to 6 after ``rst_n`` falls and 1, 1, 1, 1, 0, 0 after it rises. A read due on the third edge after ``presetn`` falls is lost, and reads set up in an APB reset end on the sixth edge after its release. In ``config``, the APPLY was lost when ``presetn`` fell three edges before its completion and completed in the six other cases, and every probe frame matched the old set or the whole new one.
 
@@ -314,24 +314,24 @@ The split marks after a core reset are checked only by the 1,024 lone points of 
 Mutants
 -------
 
-The last sign-off run left seven survivors. Each was rebuilt in a scratch copy of the RTL, one instance of its loop at a time where the line is in a loop, and run against all twelve runs. The mutants check of sign-off was not run again, so the instances that it draws now are not known.
+Sign-off's mutant check of this bench catches 28 of 30 mutants over all modules and 18 of 20 in control logic (run mutants-2 in the run record mutants-1). ``split_rate`` in ``window`` catches the ready look-ahead term for a shift of six, because two spilled and two kept keys a beat with ``m_vox_*`` ready one cycle in two must still give 3.0 points a cycle. ``every_order`` catches count bit 1 of entries 0 and 1 in output slot 3. Each of these was also rebuilt alone in a copy of the RTL. Four survivors remain. Each was rebuilt alone and passes all twelve runs, and none has a proof of equivalence: the equivalence tool left 0, 28 and 108 undecided on the block and on wrappers of the window and the spill unit.
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
-     - result
-   * - window, ``key_valid[1]`` stuck at 0 against entry m
-     - killed for entries 0 to 9 (entry 9 by ``window``, ``config`` and ``random``). Entries 10 to 13 survive, and appear unreachable: the ready look-ahead takes keys only while the window will hold at most ``WINDOW_DEPTH - 4`` entries, so those entries are never valid when a second key arrives.
-   * - bank 2, forwarding slot of the operation three cycles after a write, bit 42 stuck at 0
-     - killed by ``banks``, where a voxel of 800 points of intensity 255 leaves with a mean of 9. Bit 42 is bit 16 of the 18-bit sum.
-   * - window output select, bit 59 (count bit 1) of entry m into slot o stuck at 0
-     - killed for every m = o and for (0, 1), (0, 2), (1, 2) and (2, 3). Entry 0 or 1 into slot 3 survives every stimulus tried, including one key a beat with counts of two and three at 30% ready. Entries above their slot survive and may never be picked.
-   * - window ready term for x entries sent stuck at 0
-     - killed by ``window`` for x from 1 to 4, where the rate falls to 2.05 to 2.06 points a cycle. x = 0 fails every run.
-   * - spill skid, ``popped == 1`` stuck at 1 as the condition of the shift by one, for lane k
-     - killed by every run for k = 0. Lanes 1 to 3 survive, as does the same condition stuck at 0, also with the spill FIFO filled behind a long ``m_spl_*`` stall. No stimulus was found in which the skid holds a second voxel while it pops none or one.
-   * - age tick counter bit 1 stuck at 0
-     - killed by ``backpressure``: at ``TICK`` 64 and ``LIMIT`` 200 a voxel aged out 12,503 cycles after its update, 233 cycles before the earliest legal time.
-   * - reset of the spill unit's ready lost
-     - killed by ``reset``: after a core reset with the spill FIFO full, the next frame spills codes that are not below any code sent on ``m_vox_*``.
+     - stimuli
+     - status
+   * - window, ``key_valid[1]`` stuck at 0 against entry 11
+     - ``deep_ranks``: the window at 14 entries behind a stalled ``m_vox_*`` at ``EMIT_LEVEL`` ``WINDOW_DEPTH - 4``, then keys that rank among entries 10 to 13, one and four a beat
+     - looks unreachable, because a key enters only while the registered ``ready`` holds the window at 10 entries or fewer; undecided
+   * - window, count bit 1 of entry 6 into slot 2 stuck at 0
+     - ``every_order``: keys leaving with the smallest entries in every order, with ``m_vox_*`` always ready and ready one cycle in two and in three
+     - looks unreachable, because it needs four spilled keys ahead of an entry and no entry lies below ``last_emitted``; undecided
+   * - spill skid, ``popped == 1`` stuck at 1 for lane 2
+     - ``skid_holds``: spilled keys from lanes 1 to 3 alone, two and three a beat, with ``m_spl_*`` taking a word in sixteen cycles
+     - looks unreachable, because with a full FIFO and two voxels held ``ready`` is low and the skid is not clocked; undecided
+   * - age tick count, bit 1 stuck at 0 while the epoch is paused
+     - ``age_under_holds``: 768 low codes under one-cycle bank holds every sixth cycle at ``TICK`` 64 and ``LIMIT`` 200
+     - not equivalent; it runs the epoch fast only under hold patterns that the ports have not produced
+

@@ -521,6 +521,46 @@ package vsf_stimulus_pkg;
       mark_last();
     endfunction
 
+    // Two rising keys and two low keys a beat, each lane in a bank of its own. Beat i evicts the
+    // codes of beat i - 128, so once a rising code has been sent, half the keys spill.
+    function void split_beats(int count);
+      for (int i = 0; i < count; i++) begin
+        logic [63:0] lane[4];
+        for (int l = 0; l < 4; l++) begin
+          logic [41:0] base;
+          base = (l < 2) ? {12'(i + 1), 2'(l), 28'(next())} : {12'd0, 2'(l), 28'(next())};
+          lane[l] = random_point(code_in(2 * l, i % 128, base));
+        end
+        add(lane[0], lane[1], lane[2], lane[3], 4'b1111);
+      end
+      mark_last();
+    endfunction
+
+    // One point a beat, in turn in banks 2 and 6 and in four sets from first_set, each a new
+    // rising code with the top bit set that evicts the one before it in its set
+    function void rising_load(int first_set, int count);
+      for (int i = 0; i < count; i++) begin
+        single(random_point(code_in(i % 2 == 0 ? 2 : 6, first_set + i % 4, {1'b1, 20'(i), 21'(next())})));
+      end
+    endfunction
+
+    // codes below 2**35, one in each set of the banks other than 2 and 6 up to 768, four a beat
+    // in banks of their own; the codes are left in codes
+    function void probe_codes(int count);
+      int banks[6] = '{0, 1, 3, 4, 5, 7};
+      codes.delete();
+      for (int i = 0; i < count; i++) codes.push_back(code_in(banks[i % 6], (i / 6) % 128, {7'd0, 35'(next())}));
+      for (int i = 0; i < count; i += 4) begin
+        logic [63:0] lane[4];
+        logic [3:0] present;
+        for (int l = 0; l < 4; l++) begin
+          present[l] = i + l < count;
+          lane[l] = present[l] ? random_point(codes[i + l]) : 64'(next());
+        end
+        add(lane[0], lane[1], lane[2], lane[3], present);
+      end
+    endfunction
+
     // two codes through every set of every bank, so that every set evicts once; no tlast
     function void collide_everywhere();
       for (int j = 0; j < 128; j++) begin
@@ -542,6 +582,96 @@ package vsf_stimulus_pkg;
         add(lane[4], lane[5], lane[6], lane[7], 4'b1111);
       end
       mark_last();
+    endfunction
+
+    // slotted codes: codes[n] goes to bank n mod 8 and set first_set + n / 8
+    function void slot_codes(logic [41:0] values[$], int first_set);
+      codes.delete();
+      foreach (values[n]) codes.push_back(code_in(n % 8, first_set + n / 8, values[n]));
+    endfunction
+
+    // two or three points for each code, four codes a beat, so that count bit 1 is set
+    function void install_codes();
+      for (int n = 0; n < codes.size(); n += 4) begin
+        logic [63:0] lane[4];
+        logic [3:0] present;
+        for (int l = 0; l < 4; l++) begin
+          present[l] = n + l < codes.size();
+          lane[l] = present[l] ? random_point(codes[n + l]) : 64'(next());
+        end
+        add(lane[0], lane[1], lane[2], lane[3], present);
+        add(lane[0], lane[1], lane[2], lane[3], present);
+        add(lane[0], lane[1], lane[2], lane[3], present & 4'(next()));
+      end
+    endfunction
+
+    // One beat that evicts codes[first] to codes[first + n - 1] together: each lane from
+    // first_lane up brings a new code with the top bit set into the slot of one of them.
+    function void evict_codes(int first, int n, int first_lane = 0);
+      logic [63:0] lane[4];
+      logic [3:0] present;
+      present = '0;
+      for (int l = 0; l < 4; l++) lane[l] = 64'(next());
+      for (int k = 0; k < n; k++) begin
+        logic [41:0] code;
+        code = codes[first + k];
+        lane[first_lane + k] = random_point(code_in(bank_of(code), set_of(code), {1'b1, 41'(next())}));
+        present[first_lane + k] = 1'b1;
+      end
+      add(lane[0], lane[1], lane[2], lane[3], present);
+    endfunction
+
+    // Groups of keys codes that rise by one step a group with a jitter of four steps, so that
+    // the keys of a group can rank anywhere among the smallest entries of the window
+    function void jittered_groups(int groups, int keys);
+      logic [41:0] values[$];
+      for (int g = 0; g < groups; g++) begin
+        for (int k = 0; k < keys; k++) values.push_back({2'b00, 10'(4 * g + below(16)), 30'(next())});
+      end
+      slot_codes(values, 0);
+    endfunction
+
+    // Groups of four keys against a window that holds four entries at EMIT_LEVEL 4 and sends four
+    // voxels a cycle, one group a cycle. The first group fills the window, and each later group
+    // places its keys just above last_emitted, just above the smallest entry or above all of
+    // them, so that the four smallest of keys and entries leave in a chosen order. Values are in
+    // units of 2**16, which leaves the low bits to the bank and set steering.
+    function void ordered_groups(int groups);
+      logic [41:0] values[$];
+      longint entry[4];
+      longint key[4];
+      longint last;
+      longint high;
+      longint step;
+      longint apart;
+      step = longint'(1) << 14;
+      apart = longint'(1) << 10;
+      for (int i = 0; i < 4; i++) entry[i] = (i + 1) * step;
+      last = 0;
+      high = 5 * step;
+      for (int i = 0; i < 4; i++) values.push_back(42'(entry[i]) << 16);
+      for (int g = 1; g < groups; g++) begin
+        longint merged[$];
+        case (below(5))
+          // three keys in the gap: entry 0 leaves fourth
+          0: key = '{last + 1, last + 2, last + 3, high};
+          // two keys in the gap: entry 1 leaves fourth
+          1: key = '{last + 1, last + 2, high, high + apart};
+          // one key in the gap and one after entry 0: entry 1 leaves fourth
+          2: key = '{last + 1, entry[0] + 1, high, high + apart};
+          // every key in the gap: the entries stay
+          3: key = '{last + 1, last + 2, last + 3, last + 4};
+          // every key above: the four entries leave
+          default: key = '{high, high + apart, high + 2 * apart, high + 3 * apart};
+        endcase
+        high += step;
+        merged = {entry[0], entry[1], entry[2], entry[3], key[0], key[1], key[2], key[3]};
+        merged.sort();
+        last = merged[3];
+        for (int i = 0; i < 4; i++) entry[i] = merged[4 + i];
+        for (int i = 0; i < 4; i++) values.push_back(42'(key[i]) << 16);
+      end
+      slot_codes(values, 0);
     endfunction
 
     // codes below 2**35 in distinct sets away from bank 2, left in codes

@@ -134,6 +134,8 @@ module vsf_tb;
   // output side
   int vox_ready_percent;
   int spl_ready_percent;
+  int vox_ready_period;
+  int spl_ready_period;
   bit vox_stall;
   bit spl_stall;
   int burst_length;
@@ -602,7 +604,10 @@ module vsf_tb;
       if (at[i] >= sample) break;
       distance = sample - at[i];
       after = level[i] ? 0 : 1;
-      if (distance >= longint'(level[i] ? rise_sure : fall_sure)) state = after;
+      // a pin low from time 0 gives the synchronizer no edge, so its catch
+      // flip-flops clear on the first clock edge and the reset may come one
+      // edge later, as for a fall inside the catch window
+      if (distance >= longint'(level[i] ? rise_sure : (at[i] == 0 ? fall_sure + 1 : fall_sure))) state = after;
       else if (distance >= longint'(level[i] ? rise_first : fall_first)) state = (state == after) ? after : 2;
     end
     return state;
@@ -668,8 +673,10 @@ module vsf_tb;
       vox_burst_left--;
       spl_burst_left--;
     end
-    m_vox_tready = !vox_stall && (burst_length == 0 || vox_burst_on) && ready_percent_draw() < vox_ready_percent;
-    m_spl_tready = !spl_stall && (burst_length == 0 || spl_burst_on) && ready_percent_draw() < spl_ready_percent;
+    m_vox_tready = !vox_stall && (burst_length == 0 || vox_burst_on) && ready_percent_draw() < vox_ready_percent
+                   && (vox_ready_period == 0 || cycle % vox_ready_period == 0);
+    m_spl_tready = !spl_stall && (burst_length == 0 || spl_burst_on) && ready_percent_draw() < spl_ready_percent
+                   && (spl_ready_period == 0 || cycle % spl_ready_period == 0);
   end
 
   // transfers and port rules on clk
@@ -1498,6 +1505,113 @@ module vsf_tb;
     end
   endtask
 
+  // Keys against the smallest entries of a window at EMIT_LEVEL 4, each a voxel of two or three
+  // points so that count bit 1 is set. Groups of four keys, one a cycle with m_vox always ready,
+  // leave with the entries in chosen orders. Then two to four keys a cycle with a jitter of four
+  // groups, with m_vox ready one cycle in two and one in three, so that the window waits with
+  // entries above the level.
+  task automatic every_order();
+    setting_t s;
+    s = unit_setting();
+    s.emit_level = 6'd4;
+    use_setting(s);
+    stim.ordered_groups(128);
+    stim.install_codes();
+    for (int g = 0; g < 128; g++) stim.evict_codes(4 * g, 4);
+    stim.mark_last();
+    wait_idle();
+
+    for (int period = 2; period <= 3; period++) begin
+      for (int keys = 2; keys <= 4; keys++) begin
+        vox_ready_period = period;
+        stim.jittered_groups(128, keys);
+        stim.install_codes();
+        for (int g = 0; g < 128; g++) stim.evict_codes(g * keys, keys);
+        stim.mark_last();
+        wait_idle();
+      end
+    end
+    vox_ready_period = 0;
+  endtask
+
+  // The window filled to its depth behind a stalled m_vox at EMIT_LEVEL WINDOW_DEPTH - 4, then
+  // keys that rank among its four largest entries, one a beat and four in one beat
+  task automatic deep_ranks();
+    setting_t s;
+    logic [41:0] values[$];
+    int fill;
+    s = unit_setting();
+    s.emit_level = 6'(depth - 4);
+    use_setting(s);
+
+    // two single voxels leave into the output registers, and the window then holds
+    // WINDOW_DEPTH - 4 entries and takes four more
+    fill = depth - 2;
+    for (int together = 0; together < 2; together++) begin
+      values.delete();
+      for (int i = 0; i < fill + 4; i++) values.push_back(42'(i + 1) << 32);
+      for (int j = 0; j < 4; j++) values.push_back((42'(fill + j + 1) << 32) + (42'd1 << 31));
+      stim.slot_codes(values, 0);
+      vox_stall = 1'b1;
+      stim.install_codes();
+      for (int i = 0; i < fill; i++) stim.evict_codes(i, 1);
+      stim.evict_codes(fill, 4);
+      if (together == 1) begin
+        stim.evict_codes(fill + 4, 4);
+      end else begin
+        for (int j = 0; j < 4; j++) stim.evict_codes(fill + 4 + j, 1);
+      end
+      stim.mark_last();
+      wait_sent();
+      repeat (200) @(posedge clk);
+      vox_stall = 1'b0;
+      wait_idle();
+    end
+  endtask
+
+  // Spilled keys from lanes 1 to 3 alone, two and three a beat, while m_spl takes one word in
+  // sixteen cycles, so that the skid holds two and three voxels behind a full spill FIFO
+  task automatic skid_holds();
+    setting_t s;
+    logic [41:0] values[$];
+    s = unit_setting();
+    s.emit_level = 6'd4;
+    use_setting(s);
+    for (int keys = 2; keys <= 3; keys++) begin
+      stim.rising_codes(2, 6);
+      for (int i = 0; i < 6; i++) stim.single(stim.random_point(stim.codes[i]));
+      values.delete();
+      for (int i = 0; i < 150 * keys; i++) values.push_back({7'd0, 35'(stim.next())});
+      stim.slot_codes(values, 0);
+      stim.install_codes();
+      spl_ready_period = 16;
+      for (int g = 0; g < 150; g++) stim.evict_codes(g * keys, keys, 1 + g % (4 - keys));
+      stim.mark_last();
+      wait_idle();
+    end
+    spl_ready_period = 0;
+  endtask
+
+  // Two keys a beat spill and two enter the window while m_vox takes a beat every second cycle,
+  // so that the window sends four voxels past two spills. Both streams together can carry four
+  // voxels a cycle, and the input must keep three points a cycle.
+  task automatic split_rate();
+    setting_t s;
+    real rate;
+    s = unit_setting();
+    s.emit_level = 6'd4;
+    use_setting(s);
+    vox_ready_period = 2;
+    stim.split_beats(640);
+    wait_beats(beats_accepted + 192);
+    measure_start();
+    wait_idle();
+    vox_ready_period = 0;
+    rate = measured_rate();
+    $display("FIGURE split_points_per_cycle %0.3f", rate);
+    if (rate < 3.0) fail($sformatf("beats of two spilled and two kept keys took %0.3f points a cycle, below 3.0", rate));
+  endtask
+
   task automatic test_window();
     setting_t s;
     int spilled_before;
@@ -1595,6 +1709,10 @@ module vsf_tb;
     deep_window();
     single_keys();
     window_rate();
+    every_order();
+    deep_ranks();
+    skid_holds();
+    split_rate();
     check_counters();
   endtask
 
@@ -1703,6 +1821,60 @@ module vsf_tb;
     wait_idle();
   endtask
 
+  // Aging while banks 2 and 6 are held on and off. Each takes a rising high code every second
+  // beat, which evicts the one before it into the window, and m_vox takes a beat every sixth
+  // cycle, so that the eviction queues fill for one cycle at a time. The epoch pauses in each
+  // hold, so the low codes in every set of the other banks may not leave before (LIMIT - 1)
+  // TICK cycles.
+  task automatic age_under_holds(int tick, int limit, int count, int period);
+    setting_t s;
+    bit probe[logic [41:0]];
+    longint start;
+    longint earliest;
+    longint first_seen;
+    int load_set;
+    int seen;
+    s = unit_setting();
+    s.age_enable = 1'b1;
+    s.age_tick = 16'(tick);
+    s.age_limit = 8'(limit);
+    s.emit_level = 6'd4;
+    use_setting(s);
+
+    stim.rising_codes(2, 6);
+    load_set = (int'(set_of(stim.codes[0])) + 64) % 124;
+    for (int i = 0; i < 6; i++) stim.single(stim.random_point(stim.codes[i]));
+    wait_sent();
+    start = cycle;
+    while (vox_frame.item.size() == 0 && cycle < start + 2000) @(posedge clk);
+    if (vox_frame.item.size() == 0) fail("the window sent nothing after five evictions at EMIT_LEVEL 4");
+
+    seen = spl_frame.item.size();
+    measure_start();
+    stim.probe_codes(count);
+    foreach (stim.codes[i]) probe[stim.codes[i]] = 1'b1;
+    stim.rising_load(load_set, (limit + 8) * tick);
+    vox_ready_period = period;
+    while (window_first < 0) @(posedge clk);
+    earliest = window_first + longint'((limit - 1) * tick);
+    first_seen = -1;
+    while (stim.beats.size() > 0 || cycle < earliest) begin
+      @(posedge clk);
+      while (seen < spl_frame.item.size()) begin
+        if (probe.exists(spl_frame.item[seen][41:0]) && first_seen < 0) first_seen = cycle;
+        seen++;
+      end
+    end
+    vox_ready_period = 0;
+    if (first_seen >= 0 && first_seen < earliest) begin
+      fail($sformatf("a voxel aged out %0d cycles after its update under bank holds, before %0d", first_seen - window_first,
+                     earliest - window_first));
+    end
+    $display("FIGURE hold_age_first_out_cycles %0d", first_seen < 0 ? -1 : first_seen - window_first);
+    stim.last_empty();
+    wait_idle();
+  endtask
+
   // long back-pressure on each output in turn, with aging on
   task automatic test_backpressure();
     setting_t s;
@@ -1748,6 +1920,7 @@ module vsf_tb;
     gap_percent = 0;
     age_timing(256, 16);
     age_early(64, 200, 32);
+    age_under_holds(64, 200, 768, 6);
     s = scan_setting();
 
     // the same stall with aging off, checked exactly
@@ -2549,6 +2722,8 @@ module vsf_tb;
     beats_accepted = 0;
     vox_ready_percent = 100;
     spl_ready_percent = 100;
+    vox_ready_period = 0;
+    spl_ready_period = 0;
     vox_stall = 1'b0;
     spl_stall = 1'b0;
     burst_length = 0;
