@@ -246,7 +246,13 @@ signoff: gds handoff
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check passed, and sign-off did not fail"
 
-.PHONY: test signoff
+# short excerpts of a whole sign-off run for its run record, committed:
+# make excerpts EXCERPT_NAME=signoff-N
+EXCERPT_RUN ?= $(BUILD)/signoff/vsf
+excerpts:
+	$(PYTHON) flow/report_excerpts.py --run $(EXCERPT_RUN) --name $(EXCERPT_NAME) --out runs/$(EXCERPT_NAME)
+
+.PHONY: test signoff excerpts
 
 # the Floorplan document's placement picture, committed
 doc/placement_units.png: $(REPORTS)/3_place_units.png
