@@ -3,6 +3,7 @@ vsf,bench_age_first_out_cycles,12931
 vsf,bench_age_out_cycles,4731
 vsf,bench_apply_handshake_cycles,48
 vsf,bench_cycles,10490
+vsf,bench_hold_age_first_out_cycles,15381
 vsf,bench_line_points_per_cycle,4
 vsf,bench_one_bank_evicting_ops_per_cycle,0.895
 vsf,bench_one_bank_ops_per_cycle,1
@@ -12,6 +13,7 @@ vsf,bench_points_per_voxel,2.12
 vsf,bench_reset_ready_cycles,141
 vsf,bench_snapshot_handshake_cycles,30
 vsf,bench_spill_fraction,0.98
+vsf,bench_split_points_per_cycle,3.206
 vsf,bench_window_1_keys_points_per_cycle,3.23
 vsf,bench_window_2_keys_points_per_cycle,3.23
 vsf,bench_window_3_keys_points_per_cycle,3.23
