@@ -6,7 +6,7 @@ Integration notes
 Views
 -----
 
-``make handoff`` writes the views below to ``build/handoff`` from the final routed database. Each Liberty view is written in a session that loads only its own corner, because a session with several corners gives the fast view the slow corner's delays. The views are written from the functional constraints without the neighbours' driving cells, which the chip's own timing supplies. Timing through the macros rests on their typical-only view and is an estimate.
+``make handoff`` writes the views below to ``build/handoff`` from the final routed database, and ``make handoff-check`` checks them (run handoff-1). Each Liberty view is written in a session that loads only its own corner, from the functional constraints without the neighbours' driving cells, which the chip's own timing supplies. The views hold the block's derates in their setup and hold checks and leave them out of their delay arcs (clock to output and the clock tree). The chip must therefore derate the ``vsf`` instance as any cell, by 5% early and late on cell and net delays, and must not derate its checks. Timing through the macros rests on their typical-only view and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -16,27 +16,104 @@ Views
      - note
    * - layout
      - ``vsf.gds``
-     - cells merged, no shape on M8, M9, V7 or V8
+     - cells merged, macros as black boxes, no shape on M8, M9, V7 or V8
    * - abstract
      - ``vsf.lef``
-     - pins on their edge layers, obstructions on M1 to M7
+     - pins on their edge layers (M4 west and east, M5 north and south), obstructions on M1 to M7 over the whole block, supply pins as the whole M7 straps, each feed point on a strap of its net
    * - timing
      - ``vsf_ss.lib``, ``vsf_tt.lib``, ``vsf_ff.lib``
-     - one session a corner, from an SDC without the driving cells
+     - one session a corner, from constraints without the driving cells
    * - netlist
      - ``vsf.v``
-     - with scan chains, fillers and taps left out
+     - the routed netlist that the equivalence check proves, fillers and decaps left out
    * - parasitics
      - ``vsf.spef``
-     - extracted from the final layout with the kit's one set of rules
+     - extracted from the final DEF as sign-off extracts them
    * - constraints
      - ``vsf_func.sdc``, ``vsf_shift.sdc``
-     - functional constraints as the timer read them, and the shift constraints as written
+     - both modes as the timer read them, budgets written against their reference registers, sourcing no other file
 
-Clocks and resets
------------------
+Read back into a top of one ``vsf`` with the neighbours' drivers, loads and budgets, each view gives the slack of the block's own report within 2 ps on one arc of every interface at SS, TT and FF (run handoff-1).
 
-``clk`` enters at the southwest corner, where the chip's clock spine ends, and ``pclk`` on the south edge. The block's clock tree starts at each pin, so the chip's tree balances to the block's pins with the insertion delay that the timing views give. ``rst_n`` and ``presetn`` may be asserted asynchronously at any time and must be held low for the lengths that the Interface specification gives. The block takes each reset in on its own clock edges, two to three edges after the pin falls, so a neighbour can see up to three more transfers complete after asserting a reset. In shift mode both resets must be held high. The two clocks are asynchronous to each other, and the block needs no relation between them.
+Clocks
+------
+
+``clk`` enters at the southwest corner, where the chip's clock spine ends, and ``pclk`` on the south edge. The block's clock tree starts at each pin, so the chip's tree balances to the block's pins with the insertion delays below. The two clocks are asynchronous to each other, and the block needs no relation between them. The figures are the late latencies from the clock pin to the register and macro clock pins, with the 5% late derate, on sign-off's parasitics of the final layout (run clock-1, ``make targets-clock``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay
+     - skew at the registers
+     - mean register latency
+   * - ``clk``
+     - SS
+     - 367.2 ps
+     - 34.1 ps
+     - 348.0 ps
+   * - ``clk``
+     - FF
+     - 223.1 ps
+     - 23.9 ps
+     - 209.2 ps
+   * - ``pclk``
+     - SS
+     - 118.0 ps
+     - 6.6 ps
+     - 114.3 ps
+   * - ``pclk``
+     - FF
+     - 74.2 ps
+     - 9.6 ps
+     - 68.3 ps
+
+The macros' clock pins of ``clk`` are clocked 267.2 to 337.0 ps after the pin at SS, ahead of their bank registers on purpose, and count toward the insertion delay but not the skew. Every port budget counts from a reference register whose clock arrival is nearest the mean of its clock. In the written constraints these are ``u_crossbar.held_update[3][10]`` for ``clk`` and ``u_apb_regs.applied[198]`` for ``pclk``, at 368.3 ps and 132.6 ps at SS counted from the edge at the input of the neighbour's driving cell, which adds 19.2 ps and 18.2 ps at the pin.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB registers. Either may fall and rise at any time, with no relation to its clock, and each must stay low until at least 4 ``pclk`` edges and 24 ``clk`` edges have passed (about 23 ns at the nominal frequencies). Each is caught by two flip-flops with an asynchronous clear and then passes two more of its own clock, so the domain's registers are first reset on the third or fourth edge after the pin falls, and first run on the fifth or sixth edge after it rises. The later edge applies when the pin changes within a setup or recovery window of an edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ports
+   * - ``rst_n`` falls
+     - transfers on the first two or three ``clk`` edges complete normally, after which ``s_pts_tready``, ``m_vox_tvalid`` and ``m_spl_tvalid`` are low until the core runs again, and the current frame is lost
+   * - ``rst_n`` rises
+     - every bank clears the split marks of its 128 sets (about 130 cycles) and the core fetches the applied configuration by the configuration handshake, and ``s_pts_tready`` stays low until both are done
+   * - ``presetn`` falls
+     - an APB access that completes on the first two or three ``pclk`` edges completes normally, after which ``apb_pready`` is low and an access in flight is lost
+   * - ``presetn`` rises
+     - the shadows and the applied set return to their reset values, and an access that started during the reset completes on the sixth or seventh ``pclk`` edge after the pin rises
+
+A reset of one domain leaves the other running. In shift mode both resets must be held high.
+
+Scan
+----
+
+Every register except the four flip-flops of each reset synchronizer is on one of nine chains. The kit's scan flip-flop has only an inverted output, and the chains were stitched by placement, so a chain's output is its last register's state inverted. Chain lengths are from the stitched layout of run flow-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - length
+     - ports
+   * - 0 to 7
+     - ``clk``
+     - 2,196 each
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+   * - 8
+     - ``pclk``
+     - 647
+     - ``scan_in[8]``, ``scan_out[8]``
+
+The test controller sets ``scan_mode`` to 1 for the whole test, which makes each reset pin drive its domain's registers directly, past the synchronizer, so both resets must be held high. With ``scan_en`` at 1 the clock gates are open through their test pins and the chains shift on ``clk`` and ``pclk`` at up to 100 MHz each. With ``scan_en`` at 0 a capture cycle clocks the logic. The two clocks need no relation in shift, since no chain crosses between them. In functional mode ``scan_en`` and ``scan_mode`` must be tied to 0 at the chip top or driven low by the test controller. ``make scan-shift`` shifts a pattern through every chain of the routed netlist, and passed on the layout of run flow-7 with no mismatch.
 
 Ports
 -----
@@ -71,9 +148,52 @@ Input budgets count from the mean clock arrival at the block's registers. The ne
      - both, in shift mode
      - 4 ns
 
-In functional mode ``scan_en`` and ``scan_mode`` must be tied to 0 at the chip top or driven by the test controller.
-
 Power
 -----
 
-The block's grid has M1 and M2 rails, M5 straps with more M5 over each macro, and M6 and M7 straps no wider than 0.64 um, each of the last two on at most 30% of the tracks. The chip feeds it at points on M7, one rail every 40 um, with VDD and VSS interleaved 20 um apart. The sign-off configuration lists these points as the supply sources, so the block's static drop is judged from them and does not include the chip grid above M7. The block's share of the 3% drop limit is therefore whatever the chip leaves above the feed points, and the block's own figure is given in the README.
+The block's grid has M1 and M2 rails, M5 straps with more M5 over each macro, and M6 and M7 straps no wider than 0.64 um, each of the last two on at most 30% of the tracks. The chip feeds it at points on M7, which the chip's grid above M7 must provide, each under a strap of its net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - x (um)
+     - y (um)
+     - points
+   * - VDD
+     - 17.874, then every 39.998 to 217.864
+     - 22.160, 62.160, 102.160, 142.160
+     - 24
+   * - VSS
+     - 37.873, then every 39.998 to 197.865
+     - 22.160, 62.160, 102.160, 142.160
+     - 20
+
+The pitch is 40 um on each net less the rounding of the M7 strap pitch to the 1 nm grid, and ``build/flow/reports/power_sources.toml`` gives every point. The specification allows a static drop of 3% of the 0.7 V supply on each rail, from the chip's bumps to the cells. Sign-off measures the block's own share from these points at the workload's power (run signoff-4), so the rest is what the chip's grid between its bumps and the points may use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block, from the feed points
+     - left for the chip's grid
+   * - VDD
+     - 2.38% (16.7 mV)
+     - 0.62% (4.3 mV)
+   * - VSS
+     - 2.74% (19.2 mV)
+     - 0.26% (1.8 mV)
+
+The block draws 114.8 mW at TT on the workload (run signoff-4), about 164 mA on each rail. Of this, 47.3 mW is the macros' view and 27 mW the 1.5 mW a macro that the specification adds.
+
+Technology
+----------
+
+The block is laid out on the kit's ASAP7 stack without M8, M9, V7 and V8. ``flow/setup_tech.py`` derives that technology at build time from the installed kit, and the chip must derive its own the same way, so that both read the same layers and rules. It removes the four layers from the technology LEF together with the vias and via rules that name them (``VIA78``, ``VIA89``, ``VIA9Pad``, ``M8_M7``, ``M9_M8``, ``Pad_M9``), and the same layers from the RC table, the extraction rules (renumbering the layers that remain), the track file and the KLayout layer map and connectivity. It changes nothing else, so V9 and the pad layer stay in the LEF with nothing drawn on them. It stops if any removal does not find exactly what it expects, so a changed kit is noticed. Run it as ``python3 flow/setup_tech.py --kit $FLOW_HOME/platforms/asap7 --out DIR``.
+
+Known limits
+------------
+
+* The macros have a typical-only view. Timing through them at SS and FF, and every power and drop figure, rests on that view and is an estimate.
+* On the scan-ordered workload 98% of the voxels leave on ``m_spl_*`` (run signoff-4, ``test=workload``), because the sorted window of 14 entries holds far less disorder than a scan order has against the Morton order. The second pass therefore sorts nearly the whole frame, and must take up to two voxels a cycle from the spill stream. At 2.12 points a voxel that stream limits the block to 4.3 points a cycle, above the 3.44 that the workload reaches.
+* The sign-off command's router check does not run on the derived technology (a tool item). The router's own check and the DRC deck stand in.
