@@ -29,3 +29,4 @@ clock-1,6_final,synthesized depth 14 final,,,,,,,clock target on sign-off's para
 handoff-1,6_final,synthesized depth 14 final,,,,,,,hand-off views from the final database; 53 view items pass; read-back arcs within 2 ps at SS TT FF
 mutants-1,,rtl 89a1260,,,,,,,mutant check on the new bench: 28 of 30 and 18 of 20 caught; 4 survivors, none proved equivalent
 signoff-4,6_final,synthesized depth 14 final,met,0.0,met,0,0,20227,whole sign-off of the frozen commit ae3df9e from a clean clone: SIGNOFF OPEN with the router tool item alone; 27 passed; every own check passed
+release-1,6_final,synthesized depth 14 final,met,0.0,met,0,0,20227,release run of ae3df9e: SIGNOFF FAIL on the router rules tool item alone; 28 passed; record 34 of 34
