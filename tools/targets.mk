@@ -65,3 +65,21 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	grep -q "scan_shift_tb: done" $(SCAN_DIR)/sim.log
 
 .PHONY: synth equiv-synth equiv-final scan-shift
+
+# two netlists compared register by register, scan_en held low and the scan
+# outputs taken off both; the exit status (0 equal, 1 different, other: no
+# answer) goes to the folder's status file for the caller to judge
+EQUIV_NETLISTS_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equiv_netlists
+
+define equiv_netlists
+	rm -rf $(EQUIV_NETLISTS_DIR)/$(1)
+	mkdir -p $(EQUIV_NETLISTS_DIR)/$(1)/in
+	python3 tools/remove_port.py --top $(TOP) --port scan_out $(2) $(EQUIV_NETLISTS_DIR)/$(1)/in/golden.v
+	python3 tools/remove_port.py --top $(TOP) --port scan_out $(3) $(EQUIV_NETLISTS_DIR)/$(1)/in/candidate.v
+	cd $(EQUIV_NETLISTS_DIR)/$(1) && $(EQUIV_RUN) in/golden.v in/candidate.v --top $(TOP) $(addprefix --lib ,$(LIBERTY_SS)) \
+	  --paired --clock clk --clock pclk --const scan_en=0 --report report.json --log eqcheck.log \
+	  --threads $(THREADS) --wall $(EQUIV_BUDGET_S) > run.log 2>&1; echo $$? > status; grep -v diagnosis run.log | tail -4
+endef
+
+# the points where they differ, with a witness each, in the flow's own form
+EQUIV_POINTS = python3 tools/equiv_points.py
