@@ -51,7 +51,7 @@ $(eval $(call key_rule,groute,$(COMMON_INPUTS) flow/groute.tcl $(KEYS)/cts))
 $(eval $(call key_rule,droute,$(COMMON_INPUTS) flow/droute.tcl $(KEYS)/groute))
 $(eval $(call key_rule,final,$(COMMON_INPUTS) flow/final.tcl $(KEYS)/droute))
 $(eval $(call key_rule,gds,flow/merge_gds.py $(KEYS)/final))
-$(eval $(call key_rule,eco,$(COMMON_INPUTS) flow/eco.tcl $(wildcard eco/*.tcl) $(KEYS)/final))
+$(eval $(call key_rule,eco,$(COMMON_INPUTS) flow/eco.tcl $(KEYS)/final))
 
 # derived technology
 $(PLATFORM_DIR)/.done: $(KEYS)/platform
@@ -89,12 +89,16 @@ $(FLOW_DIR)/5_2_droute.odb: $(KEYS)/droute | $(FLOW_DIR)/5_1_groute.odb
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def &: $(KEYS)/final | $(FLOW_DIR)/5_2_droute.odb
 	$(call run_stage,final,6_final)
 
-$(FLOW_DIR)/6_final.gds: $(KEYS)/gds | $(FLOW_DIR)/6_final.odb
-	$(KLAYOUT) -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW_DIR)/6_final.def \
-	  -rd gds_file=$@ -rd lef_files="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+define merge_gds
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(1) \
+	  -rd gds_file=$(2) -rd lef_files="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
 	  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)" \
 	  -rd cell_gds="$(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)" \
-	  > $(LOGS)/6_final_gds.log 2>&1 || (tail -20 $(LOGS)/6_final_gds.log; exit 1)
+	  > $(3) 2>&1 || (tail -20 $(3); exit 1)
+endef
+
+$(FLOW_DIR)/6_final.gds: $(KEYS)/gds | $(FLOW_DIR)/6_final.odb
+	$(call merge_gds,$(FLOW_DIR)/6_final.def,$@,$(LOGS)/6_final_gds.log)
 
 $(FLOW_DIR)/7_eco.odb: $(KEYS)/eco | $(FLOW_DIR)/6_final.odb
 	$(call run_stage,eco,7_eco)
@@ -262,3 +266,97 @@ doc/placement_units.png: $(REPORTS)/3_place_units.png
 doc/layout.png: $(FLOW_DIR)/6_final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 \
 	  PICTURE_HIDE="Nets/Power,Nets/Ground,Layers/M7,Layers/M6,Layers/M5" $(OPENROAD) -no_splash -gui flow/picture.tcl > $(LOGS)/readme_picture.log 2>&1
+
+# ECO 1 on the 1.0 database. The frozen sources are copied to ECO_SRC with
+# eco/*.patch applied, and the copy builds into ECO_DIR through its own build
+# link. The ECO stage then patches the frozen final database.
+ECO_DIR = $(BUILD)/eco1
+ECO_SRC = $(ECO_DIR)/src
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = Makefile design.json $(sort $(shell find rtl tb model sim constraints tools tests -type f))
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC)
+
+$(eval $(call key_rule,eco1_src,$(ECO_SOURCES) $(ECO_PATCHES)))
+
+$(ECO_SRC)/.done: $(KEYS)/eco1_src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)
+	ln -s .. $(ECO_SRC)/build
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco1-src: $(ECO_SRC)/.done
+
+# the patched copy synthesized with the frozen settings, again only when the
+# RTL, the patches or the synthesis settings change
+$(eval $(call key_rule,eco1_synth,$(RTL_FILES) $(ECO_PATCHES) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) tools/tools.mk tools/targets.mk))
+
+$(ECO_DIR)/synth/$(TOP).v: $(KEYS)/eco1_synth | $(ECO_SRC)/.done
+	$(ECO_MAKE) -B synth
+
+eco1-synth: $(ECO_DIR)/synth/$(TOP).v
+
+.PHONY: eco1-src eco1-synth
+
+# The registers whose next state changed are found by comparing the frozen
+# database's netlist with the resynthesized one. flow/eco_cones.py writes the
+# patch for them, and the patched netlist is proved equal to the resynthesized
+# one; points that the proof still finds are added, up to three rounds.
+ECO_LIBERTY = $(wildcard $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(foreach vt,LVT SLVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) fakeregfile_128x64.lib))
+ECO_NEW_NETLIST = $(ECO_DIR)/synth/$(TOP).v
+
+$(ECO_FLOW)/patch.tcl: $(ECO_NEW_NETLIST) $(FLOW_DIR)/6_final.v flow/eco_cones.py tools/equiv_points.py
+	@mkdir -p $(ECO_FLOW)
+	$(call equiv_netlists,eco1_query,$(FLOW_DIR)/6_final.v,$(ECO_NEW_NETLIST))
+	@test "$$(cat $(EQUIV_NETLISTS_DIR)/eco1_query/status)" = 1 || { echo "eco1: the query did not find a difference"; exit 1; }
+	$(EQUIV_POINTS) --report $(EQUIV_NETLISTS_DIR)/eco1_query/report.json --points $(ECO_FLOW)/points.txt \
+	  --witnesses $(ECO_FLOW)/witnesses.json
+	@for round in 1 2 3; do \
+	  $(PYTHON) flow/eco_cones.py --frozen $(FLOW_DIR)/6_final.v --new $(ECO_NEW_NETLIST) --changed $(ECO_FLOW)/points.txt \
+	    --witnesses $(ECO_FLOW)/witnesses.json --liberty $(ECO_LIBERTY) --json $(ECO_FLOW)/patch.json \
+	    --tcl $(ECO_FLOW)/patch.tcl.new --netlist $(ECO_FLOW)/patched.v > $(ECO_FLOW)/patch_$$round.log 2>&1 \
+	    || { tail -5 $(ECO_FLOW)/patch_$$round.log; exit 1; }; \
+	  grep -E "^(plan|eco_cones)" $(ECO_FLOW)/patch_$$round.log; \
+	  $(MAKE) --no-print-directory eco1-proof; \
+	  status=$$(cat $(EQUIV_NETLISTS_DIR)/eco1_proof/status); \
+	  if [ "$$status" = 0 ]; then mv $(ECO_FLOW)/patch.tcl.new $@; exit 0; fi; \
+	  if [ "$$status" != 1 ]; then echo "eco1: the proof gave no answer"; exit 1; fi; \
+	  $(EQUIV_POINTS) --report $(EQUIV_NETLISTS_DIR)/eco1_proof/report.json --points $(ECO_FLOW)/points_more.txt \
+	    --witnesses $(ECO_FLOW)/witnesses_more.json || exit 1; \
+	  cat $(ECO_FLOW)/points_more.txt >> $(ECO_FLOW)/points.txt; \
+	  $(PYTHON) -c "import json,sys; a=json.load(open(sys.argv[1])); a+=json.load(open(sys.argv[2])); json.dump(a,open(sys.argv[1],'w'))" \
+	    $(ECO_FLOW)/witnesses.json $(ECO_FLOW)/witnesses_more.json; \
+	done; echo "eco1: the patch is not proved after three rounds"; exit 1
+
+eco1-proof:
+	$(call equiv_netlists,eco1_proof,$(ECO_FLOW)/patched.v,$(ECO_NEW_NETLIST))
+
+# the ECO stages on the 1.0 database, with their own results folder
+define eco_stage
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	RESULTS_DIR=$(ECO_FLOW) ECO_START=$(FLOW_DIR)/6_final.odb ECO_PATCH=$(ECO_FLOW)/patch.tcl \
+	  $(PNR_RUN) flow/$(1).tcl > $(ECO_FLOW)/logs/$(2).log 2>&1 || (tail -30 $(ECO_FLOW)/logs/$(2).log; exit 1)
+	@head -8 $(ECO_FLOW)/reports/$(2).summary.rpt 2>/dev/null || true
+endef
+
+$(eval $(call key_rule,eco1_patch,$(COMMON_INPUTS) flow/eco1_patch.tcl $(ECO_FLOW)/patch.tcl $(KEYS)/final))
+$(eval $(call key_rule,eco1_final,$(COMMON_INPUTS) flow/eco1_final.tcl $(KEYS)/eco1_patch))
+$(eval $(call key_rule,eco1_gds,flow/merge_gds.py $(KEYS)/eco1_final))
+
+$(ECO_FLOW)/7_2_route.odb: $(KEYS)/eco1_patch | $(FLOW_DIR)/6_final.odb
+	$(call eco_stage,eco1_patch,7_2_route)
+
+$(ECO_FLOW)/7_eco.odb $(ECO_FLOW)/7_eco.def $(ECO_FLOW)/7_eco.v &: $(KEYS)/eco1_final | $(ECO_FLOW)/7_2_route.odb
+	$(call eco_stage,eco1_final,7_eco)
+
+$(ECO_FLOW)/7_eco.gds: $(KEYS)/eco1_gds | $(ECO_FLOW)/7_eco.odb
+	$(call merge_gds,$(ECO_FLOW)/7_eco.def,$@,$(ECO_FLOW)/logs/7_eco_gds.log)
+
+eco1-patch: $(ECO_FLOW)/patch.tcl
+eco1: $(ECO_FLOW)/7_eco.gds
+
+.PHONY: eco1-patch eco1-proof eco1

@@ -11,17 +11,8 @@ report_stage 7_eco_before
 # edits on the routed design
 remove_fillers
 global_route -start_incremental
-# edits come from eco/*.tcl in name order; with none, the stage repairs timing
-set edits [lsort [glob -nocomplain eco/*.tcl]]
-if {[llength $edits] > 0} {
-  foreach edit $edits {
-    puts "eco: edits from $edit"
-    source $edit
-  }
-} else {
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 filler_placement $fill_cells
 global_connect
