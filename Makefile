@@ -132,35 +132,40 @@ pictures: $(addprefix $(REPORTS)/,1_floorplan.png 2_pdn.png 3_place.png 3_place_
 # sign-off extracts them, each corner's Liberty view and each mode's
 # constraints in a session of their own, the abstract with the slow corner,
 # and the GDS and the proved netlist as the flow wrote them
-VIEWS_DIR = $(BUILD)/handoff
+VIEWS_DIR ?= $(BUILD)/handoff
+VIEW_RESULTS ?= $(FLOW_DIR)
+VIEW_STAGE ?= 6_final
+VIEW_ENV = RESULTS_DIR=$(VIEW_RESULTS) VIEW_STAGE=$(VIEW_STAGE) VIEWS_DIR=$(VIEWS_DIR)
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 VIEW_RULES ?= $(KIT_DIR)/rcx_patterns.rules
 
+VIEW_LOGS ?= $(LOGS)
+
 define view_log
-	@mkdir -p $(VIEWS_DIR) $(LOGS)
-	$(2) > $(LOGS)/handoff_$(1).log 2>&1 || (tail -20 $(LOGS)/handoff_$(1).log; exit 1)
+	@mkdir -p $(VIEWS_DIR) $(VIEW_LOGS)
+	$(2) > $(VIEW_LOGS)/handoff_$(1).log 2>&1 || (tail -20 $(VIEW_LOGS)/handoff_$(1).log; exit 1)
 endef
 
-$(VIEWS_DIR)/vsf.spef: $(FLOW_DIR)/6_final.def flow/handoff.tcl | $(PLATFORM_DIR)/.done
-	$(call view_log,spef,VIEW_STEP=parasitics VIEW_RULES=$(VIEW_RULES) VIEWS_DIR=$(VIEWS_DIR) \
+$(VIEWS_DIR)/vsf.spef: $(VIEW_RESULTS)/$(VIEW_STAGE).def flow/handoff.tcl | $(PLATFORM_DIR)/.done
+	$(call view_log,spef,VIEW_STEP=parasitics VIEW_RULES=$(VIEW_RULES) $(VIEW_ENV) \
 	  $(PIN) $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/handoff.tcl)
 	test -s $@
 
-$(VIEWS_DIR)/vsf_%.lib: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/vsf.spef flow/handoff.tcl $(COMMON_INPUTS)
-	$(call view_log,$*,VIEW_STEP=timing VIEW_PROCESS=$$(echo $* | tr a-z A-Z) VIEWS_DIR=$(VIEWS_DIR) \
+$(VIEWS_DIR)/vsf_%.lib: $(VIEW_RESULTS)/$(VIEW_STAGE).odb $(VIEWS_DIR)/vsf.spef flow/handoff.tcl $(COMMON_INPUTS)
+	$(call view_log,$*,VIEW_STEP=timing VIEW_PROCESS=$$(echo $* | tr a-z A-Z) $(VIEW_ENV) \
 	  $(PNR_RUN) flow/handoff.tcl)
 	test -s $@
 
-$(VIEWS_DIR)/vsf_%.sdc: $(FLOW_DIR)/6_final.def $(VIEWS_DIR)/vsf.spef flow/handoff.tcl $(COMMON_INPUTS)
-	$(call view_log,$*,VIEW_STEP=constraints VIEW_MODE=$* VIEW_PROCESS=SS VIEWS_DIR=$(VIEWS_DIR) \
+$(VIEWS_DIR)/vsf_%.sdc: $(VIEW_RESULTS)/$(VIEW_STAGE).def $(VIEWS_DIR)/vsf.spef flow/handoff.tcl $(COMMON_INPUTS)
+	$(call view_log,$*,VIEW_STEP=constraints VIEW_MODE=$* VIEW_PROCESS=SS $(VIEW_ENV) \
 	  $(PIN) $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/handoff.tcl)
 	test -s $@
 
 $(VIEWS_DIR)/vsf.lef: $(VIEWS_DIR)/vsf_ss.lib
 	test -s $@
 
-$(VIEWS_DIR)/vsf.gds: $(FLOW_DIR)/6_final.gds
+$(VIEWS_DIR)/vsf.gds: $(VIEW_RESULTS)/$(VIEW_STAGE).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -176,7 +181,7 @@ handoff: $(VIEWS)
 # the checker, each mode's written constraints read back against the
 # project's own at SS, and the views read back in a top against the block's
 # own timing at every corner
-HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 HANDOFF_TIMING = tests/handoff/paths.tcl flow/settings.tcl
 
 define handoff_session
@@ -209,8 +214,8 @@ HANDOFF_FIGURES = $(addprefix $(HANDOFF_CHECK_DIR)/,$(sort $(VIEW_MODES:%=projec
 
 handoff-check: $(VIEWS) $(HANDOFF_FIGURES)
 	@failed=""; \
-	$(TARGETS_PYTHON) tests/handoff/check_views.py --views $(VIEWS_DIR) --routed-def $(FLOW_DIR)/6_final.def \
-	  --sources $(REPORTS)/power_sources.toml --proved-netlist $(FINAL_NETLIST) --flow-gds $(FLOW_DIR)/6_final.gds \
+	$(TARGETS_PYTHON) tests/handoff/check_views.py --views $(VIEWS_DIR) --routed-def $(VIEW_RESULTS)/$(VIEW_STAGE).def \
+	  --sources $(REPORTS)/power_sources.toml --proved-netlist $(FINAL_NETLIST) --flow-gds $(VIEW_RESULTS)/$(VIEW_STAGE).gds \
 	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --kit-libraries $(PLATFORM_DIR)/lib/NLDM || failed="$$failed views"; \
 	$(TARGETS_PYTHON) tests/handoff/compare_timing.py --dir $(HANDOFF_CHECK_DIR) \
 	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) || failed="$$failed timing"; \
@@ -235,20 +240,47 @@ test:
 	signoff run signoff/vsf.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) targets-ci
 
-# every level from a clean checkout to GDS, the own checks and the sign-off;
-# every check runs, and the failures are listed at the end
-OWN_CHECKS = targets scan-shift equiv-final sim-x sim-starts handoff-check
+# every level from a clean checkout to GDS, the own checks and the sign-off,
+# for the frozen design and then for the ECO; every check runs, and the
+# failures are listed at the end
+OWN_CHECKS = frozen-check targets scan-shift equiv-final sim-x sim-starts handoff-check
+ECO_OWN_CHECKS = eco1-targets eco1-scan-shift eco1-equiv eco1-sim-x eco1-sim-starts eco1-handoff-check
 SIGNOFF_FLAGS ?=
 
-signoff: gds handoff
+define signoff_run
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(2); do \
 	  echo "own check: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/vsf.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vsf || failed="$$failed sign-off"; \
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff $(1): failed:$$failed"; exit 1; fi; \
+	echo "signoff $(1): every own check passed, and sign-off did not fail"
+endef
+
+signoff-frozen: gds handoff
+	$(call signoff_run,vsf,$(OWN_CHECKS))
+
+signoff-eco1: eco1 eco1-handoff
+	$(call signoff_run,vsf_eco1,$(ECO_OWN_CHECKS))
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-frozen || failed="$$failed frozen"; \
+	$(MAKE) --no-print-directory signoff-eco1 || failed="$$failed eco1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every own check passed, and sign-off did not fail"
+	echo "signoff: both designs passed their own checks, and sign-off did not fail"
+
+# the frozen design's final DEF is byte for byte that of release 1.0
+FROZEN_DEF_SHA256 = eco/frozen_def.sha256
+
+frozen-check: $(FLOW_DIR)/6_final.def
+	@expected=$$(awk '{print $$1}' $(FROZEN_DEF_SHA256)); \
+	built=$$(sha256sum $(FLOW_DIR)/6_final.def | awk '{print $$1}'); \
+	if [ -n "$$expected" ] && [ "$$built" = "$$expected" ]; then echo "frozen-check: 6_final.def is that of release 1.0 PASS"; \
+	else echo "frozen-check: 6_final.def is $$built, release 1.0 has $$expected FAIL"; exit 1; fi
+
+.PHONY: test signoff signoff-frozen signoff-eco1 frozen-check
 
 # short excerpts of a whole sign-off run for its run record, committed:
 # make excerpts EXCERPT_NAME=signoff-N
@@ -256,7 +288,7 @@ EXCERPT_RUN ?= $(BUILD)/signoff/vsf
 excerpts:
 	$(PYTHON) flow/report_excerpts.py --run $(EXCERPT_RUN) --name $(EXCERPT_NAME) --out runs/$(EXCERPT_NAME)
 
-.PHONY: test signoff excerpts
+.PHONY: excerpts
 
 # the Floorplan document's placement picture, committed
 doc/placement_units.png: $(REPORTS)/3_place_units.png
@@ -360,3 +392,31 @@ eco1-patch: $(ECO_FLOW)/patch.tcl
 eco1: $(ECO_FLOW)/7_eco.gds
 
 .PHONY: eco1-patch eco1-proof eco1
+
+# the ECO's own checks: the targets on its layout, with the chains of 1.0;
+# the scan shift through its netlist; its netlist proved equal to the patched
+# RTL; the patched copy's four-state and start-state runs; its views
+ECO_TARGETS = TARGETS_ROUTED_DEF=$(ECO_FLOW)/7_eco.def TARGETS_GDS=$(ECO_FLOW)/7_eco.gds \
+  TARGETS_SPEF=$(ECO_DIR)/handoff/vsf.spef TARGETS_DIR=$(ECO_DIR)/targets TARGETS_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
+ECO_VIEWS = VIEW_RESULTS=$(ECO_FLOW) VIEW_STAGE=7_eco VIEWS_DIR=$(ECO_DIR)/handoff VIEW_LOGS=$(ECO_FLOW)/logs \
+  HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_check FINAL_NETLIST=$(ECO_FLOW)/7_eco.v
+
+eco1-targets: $(ECO_FLOW)/7_eco.gds
+	$(MAKE) --no-print-directory targets $(ECO_TARGETS)
+
+eco1-scan-shift: $(ECO_FLOW)/7_eco.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FLOW)/7_eco.v SCAN_DIR=$(ECO_DIR)/scan_shift
+
+eco1-equiv: $(ECO_FLOW)/7_eco.v $(ECO_NEW_NETLIST)
+	$(ECO_MAKE) equiv-final FINAL_NETLIST=$(abspath $(ECO_FLOW)/7_eco.v)
+
+eco1-sim-x eco1-sim-starts eco1-sim eco1-model: eco1-%: $(ECO_SRC)/.done
+	$(ECO_MAKE) $*
+
+eco1-handoff: $(ECO_FLOW)/7_eco.gds
+	$(MAKE) --no-print-directory handoff $(ECO_VIEWS)
+
+eco1-handoff-check: eco1-handoff
+	$(MAKE) --no-print-directory handoff-check $(ECO_VIEWS)
+
+.PHONY: $(ECO_OWN_CHECKS) eco1-sim eco1-model eco1-handoff

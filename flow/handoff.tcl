@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set views $::env(VIEWS_DIR)
 set step $::env(VIEW_STEP)
+set stage $::env(VIEW_STAGE)
 file mkdir $views
 read_technology
 
@@ -10,7 +11,7 @@ read_technology
 # other capacitances and its timer picks other reference registers for the
 # port budgets.
 if {$step eq "parasitics"} {
-  read_def $results/6_final.def
+  read_def $results/$stage.def
 
   # The extraction takes via resistance from the technology, which has none,
   # so the kit's values are set there.
@@ -40,7 +41,7 @@ set ::clock_tree_built 1
 # nothing outside the hand-off. The parasitics go first because the
 # reference register is chosen on the extracted clock tree.
 if {$step eq "constraints"} {
-  read_def $results/6_final.def
+  read_def $results/$stage.def
   read_spef $views/vsf.spef
   read_sdc constraints/vsf_$::env(VIEW_MODE).sdc
   write_sdc -no_timestamp -digits 3 $views/vsf_$::env(VIEW_MODE).sdc
@@ -50,7 +51,7 @@ if {$step eq "constraints"} {
 # Timing model, without the neighbours' drivers, which the chip's own timing
 # supplies. The model holds the derates in its checks but leaves them out of
 # its delay arcs, so the chip must derate the block as any cell.
-read_db $results/6_final.odb
+read_db $results/$stage.odb
 set ::vsf_views 1
 read_sdc constraints/vsf_func.sdc
 set_propagated_clock [all_clocks]
