@@ -231,7 +231,10 @@ FORCE:
 
 # continuous integration: bench, mutants and coverage, the flow at full size, its
 # violations and slack, equivalence, the early constraint check, and the
-# floorplan and scan targets
+# floorplan and scan targets; then the frozen DEF against release 1.0, and
+# ECO 1 on the routed database: its stage, its violations and slack, the
+# patched copy's bench, mutants and coverage, and its netlist against the
+# patched RTL
 test:
 	signoff run signoff/vsf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 	$(MAKE) final
@@ -239,6 +242,11 @@ test:
 	$(MAKE) equiv-final
 	signoff run signoff/vsf.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) targets-ci
+	$(MAKE) frozen-check
+	$(MAKE) eco1
+	python3 tests/ci/flow_check.py --summary $(ECO_FLOW)/reports/7_eco.summary.rpt --drc $(ECO_FLOW)/reports/7_eco.drc.rpt
+	signoff run signoff/vsf_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco1-function
+	$(MAKE) eco1-equiv
 
 # every level from a clean checkout to GDS, the own checks and the sign-off,
 # for the frozen design and then for the ECO; every check runs, and the

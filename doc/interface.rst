@@ -192,7 +192,7 @@ Each point is mapped per axis with the applied configuration:
 * ``d = p - ORIGIN`` as a 17-bit signed value,
 * ``v = (d * SCALE) >>> 8`` with ``SCALE`` unsigned Q8.8 and an arithmetic shift.
 
-The point is kept when ``BOX_MIN <= v <= BOX_MAX`` on all three axes, with the box bounds taken as unsigned 14-bit values and ``v`` as a signed value, so a negative ``v`` is always clipped. A clipped point is counted in ``COUNT_CLIPPED`` and has no other effect. A kept point's voxel index on each axis is ``v[13:0]``, and its code interleaves the three indices: x index bit ``k`` goes to code bit ``3k``, y to ``3k+1`` and z to ``3k+2``.
+The point is kept when ``BOX_MIN <= v <= BOX_MAX`` on all three axes, with the box bounds taken as unsigned 14-bit values and ``v`` as a signed value, so a negative ``v`` is always clipped. A clipped point is counted in ``COUNT_CLIPPED`` and has no other effect. From ECO 1 on, a present point whose eight return flags are all zero is clipped in the same way, whatever its coordinates, because the sensor marks a measurement that found no return so. Such a point counts in ``COUNT_POINTS`` and ``COUNT_CLIPPED`` only, so it neither forms nor joins a voxel, and a kept point of the same code in the same beat merges without its intensity, count or flags. Release 1.0 does not have this rule and keeps such a point like any other. Release 1.1 has it. A kept point's voxel index on each axis is ``v[13:0]``, and its code interleaves the three indices: x index bit ``k`` goes to code bit ``3k``, y to ``3k+1`` and z to ``3k+2``.
 
 Accumulation
 ------------

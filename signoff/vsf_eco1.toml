@@ -78,10 +78,15 @@ to = ["u_apb_regs.counters", "u_apb_regs.prdata_q"]
 reason = "the snapshot is held while the acknowledge is high, and the APB side samples it only after its synchronized acknowledge rises"
 
 # ECO 1 on the routed database of release 1.0
+# The patch removes no cell, so nothing is excepted. Its cells take free
+# sites and only the nets whose pins changed are routed again, which needs
+# M1 to M6; M7 and V6 carry the supply straps, the feed points and the clock
+# trunks, which the change leaves alone.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on the 1.0 database: only the patched cones and the nets whose pins changed may differ"
+layers = ["M7", "V6"]
+reason = "ECO 1 is a functional change on the routed database of release 1.0: new cells in free sites and new routes for the changed nets only, with the supply straps and clock trunks on M7 held"
 
 [[goal]]
 figure = "cells_added"
