@@ -330,11 +330,16 @@ $(ECO_SRC)/.done: $(KEYS)/eco1_src
 eco1-src: $(ECO_SRC)/.done
 
 # the patched copy synthesized with the frozen settings, again only when the
-# RTL, the patches or the synthesis settings change
-$(eval $(call key_rule,eco1_synth,$(RTL_FILES) $(ECO_PATCHES) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) tools/tools.mk tools/targets.mk))
+# patched RTL or the synthesis settings change
+ECO_SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) constraints/*.sdc tools/tools.mk tools/targets.mk
 
-$(ECO_DIR)/synth/$(TOP).v: $(KEYS)/eco1_synth | $(ECO_SRC)/.done
-	$(ECO_MAKE) -B synth
+$(ECO_DIR)/synth/$(TOP).v: $(ECO_SRC)/.done
+	@inputs=$$(cd $(ECO_SRC) && sha256sum $(ECO_SYNTH_INPUTS) | sha256sum); \
+	if [ -f $@ ] && [ "$$inputs" = "$$(cat $(ECO_DIR)/synth/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "eco1: the synthesis inputs of the patched copy are unchanged"; \
+	else \
+	  $(ECO_MAKE) -B synth && echo "$$inputs" > $(ECO_DIR)/synth/inputs.sha256; \
+	fi
 
 eco1-synth: $(ECO_DIR)/synth/$(TOP).v
 
@@ -343,7 +348,9 @@ eco1-synth: $(ECO_DIR)/synth/$(TOP).v
 # The registers whose next state changed are found by comparing the frozen
 # database's netlist with the resynthesized one. flow/eco_cones.py writes the
 # patch for them, and the patched netlist is proved equal to the resynthesized
-# one; points that the proof still finds are added, up to three rounds.
+# one. The comparison names only a few differences at a time, so the points
+# that the proof still finds are added, for up to ECO_ROUNDS rounds.
+ECO_ROUNDS = 10
 ECO_LIBERTY = $(wildcard $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(foreach vt,LVT SLVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) fakeregfile_128x64.lib))
@@ -355,7 +362,7 @@ $(ECO_FLOW)/patch.tcl: $(ECO_NEW_NETLIST) $(FLOW_DIR)/6_final.v flow/eco_cones.p
 	@test "$$(cat $(EQUIV_NETLISTS_DIR)/eco1_query/status)" = 1 || { echo "eco1: the query did not find a difference"; exit 1; }
 	$(EQUIV_POINTS) --report $(EQUIV_NETLISTS_DIR)/eco1_query/report.json --points $(ECO_FLOW)/points.txt \
 	  --witnesses $(ECO_FLOW)/witnesses.json
-	@for round in 1 2 3; do \
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  $(PYTHON) flow/eco_cones.py --frozen $(FLOW_DIR)/6_final.v --new $(ECO_NEW_NETLIST) --changed $(ECO_FLOW)/points.txt \
 	    --witnesses $(ECO_FLOW)/witnesses.json --liberty $(ECO_LIBERTY) --json $(ECO_FLOW)/patch.json \
 	    --tcl $(ECO_FLOW)/patch.tcl.new --netlist $(ECO_FLOW)/patched.v > $(ECO_FLOW)/patch_$$round.log 2>&1 \
@@ -370,7 +377,7 @@ $(ECO_FLOW)/patch.tcl: $(ECO_NEW_NETLIST) $(FLOW_DIR)/6_final.v flow/eco_cones.p
 	  cat $(ECO_FLOW)/points_more.txt >> $(ECO_FLOW)/points.txt; \
 	  $(PYTHON) -c "import json,sys; a=json.load(open(sys.argv[1])); a+=json.load(open(sys.argv[2])); json.dump(a,open(sys.argv[1],'w'))" \
 	    $(ECO_FLOW)/witnesses.json $(ECO_FLOW)/witnesses_more.json; \
-	done; echo "eco1: the patch is not proved after three rounds"; exit 1
+	done; echo "eco1: the patch is not proved after $(ECO_ROUNDS) rounds"; exit 1
 
 eco1-proof:
 	$(call equiv_netlists,eco1_proof,$(ECO_FLOW)/patched.v,$(ECO_NEW_NETLIST))
