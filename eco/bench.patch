@@ -202,7 +202,7 @@ index 510b7f2..e6eb212 100644
        setting_t s;
        s = reset_setting(depth);
 diff --git a/tb/vsf_tb.sv b/tb/vsf_tb.sv
-index 1bbf7ca..349ff26 100644
+index 1bbf7ca..3118582 100644
 --- a/tb/vsf_tb.sv
 +++ b/tb/vsf_tb.sv
 @@ -1271,6 +1271,7 @@ module vsf_tb;
@@ -247,7 +247,7 @@ index 1bbf7ca..349ff26 100644
  
        // an apply in mid-frame reaches the next frame
        if (stim.below(4) == 0 && stim.beats.size() > 40) begin
-@@ -2675,6 +2685,280 @@ module vsf_tb;
+@@ -2675,12 +2685,292 @@ module vsf_tb;
      spl_ready_percent = 100;
      burst_length = 0;
      check_counters();
@@ -345,6 +345,9 @@ index 1bbf7ca..349ff26 100644
 +    setting_t s;
 +    int clipped;
 +    int dropped;
++    gap_percent = 0;
++    vox_ready_percent = 100;
++    spl_ready_percent = 100;
 +    s = unit_setting();
 +    use_setting(s);
 +
@@ -468,6 +471,7 @@ index 1bbf7ca..349ff26 100644
 +  task automatic test_no_return_load();
 +    setting_t s;
 +    int clipped;
++    gap_percent = 0;
 +    s = unit_setting();
 +    use_setting(s);
 +    vox_ready_percent = 70;
@@ -528,22 +532,73 @@ index 1bbf7ca..349ff26 100644
    endtask
  
    // main sequence
-@@ -2789,6 +3073,8 @@ module vsf_tb;
-       "sweep_apb": test_sweep("apb");
-       "sweep_both": test_sweep("both");
-       "random": test_random(seed);
-+      "no_return": test_no_return();
-+      "no_return_load": test_no_return_load();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
+   initial begin
+     int seed;
+     logic [31:0] id;
++    string tests[$];
++    int start;
+ 
+     // every input driven from time 0, both resets asserted
+     rst_n = 1'b0;
+@@ -2778,19 +3068,32 @@ module vsf_tb;
+     applied = shadow;
+     in_use = {shadow};
+ 
+-    case (test_name)
+-      "workload": test_workload();
+-      "banks": test_banks();
+-      "window": test_window();
+-      "backpressure": test_backpressure();
+-      "config": test_config();
+-      "reset": test_reset();
+-      "sweep_core": test_sweep("core");
+-      "sweep_apb": test_sweep("apb");
+-      "sweep_both": test_sweep("both");
+-      "random": test_random(seed);
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++    // +test takes a list such as banks,no_return, run in turn in one simulation, because
++    // sign-off allows twelve runs at most
++    start = 0;
++    for (int i = 0; i <= test_name.len(); i++) begin
++      if (i == test_name.len() || test_name[i] == ",") begin
++        tests.push_back(test_name.substr(start, i - 1));
++        start = i + 1;
++      end
++    end
++    foreach (tests[i]) begin
++      case (tests[i])
++        "workload": test_workload();
++        "banks": test_banks();
++        "window": test_window();
++        "backpressure": test_backpressure();
++        "config": test_config();
++        "reset": test_reset();
++        "sweep_core": test_sweep("core");
++        "sweep_apb": test_sweep("apb");
++        "sweep_both": test_sweep("both");
++        "random": test_random(seed);
++        "no_return": test_no_return();
++        "no_return_load": test_no_return_load();
++        default: fail($sformatf("unknown test %s", tests[i]));
++      endcase
++    end
      finish_run();
+   end
+ 
 diff --git a/tests/cases/bench_runs.txt b/tests/cases/bench_runs.txt
-index 52f3f10..912fb54 100644
+index 52f3f10..c8ed912 100644
 --- a/tests/cases/bench_runs.txt
 +++ b/tests/cases/bench_runs.txt
-@@ -10,3 +10,5 @@ sweep_both    +test=sweep_both
- random_1      +test=random +seed=1
- random_2      +test=random +seed=2
- random_3      +test=random +seed=3
-+no_return     +test=no_return
-+no_return_load +test=no_return_load
+@@ -1,9 +1,9 @@
+ workload      +test=workload
+-banks         +test=banks
++banks         +test=banks,no_return
+ window        +test=window
+ backpressure  +test=backpressure
+ config        +test=config
+-reset         +test=reset
++reset         +test=reset,no_return_load
+ sweep_core    +test=sweep_core
+ sweep_apb     +test=sweep_apb
+ sweep_both    +test=sweep_both

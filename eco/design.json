@@ -60,18 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=window",
-      "+test=banks",
+      "+test=banks,no_return",
       "+test=backpressure",
       "+test=config",
-      "+test=reset",
+      "+test=reset,no_return_load",
       "+test=sweep_core",
       "+test=sweep_apb",
       "+test=sweep_both",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=no_return",
-      "+test=no_return_load"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
