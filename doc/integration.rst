@@ -35,6 +35,11 @@ Views
 
 Read back into a top of one ``vsf`` with the neighbours' drivers, loads and budgets, each view gives the slack of the block's own report within 2 ps on one arc of every interface at SS, TT and FF (run handoff-1).
 
+Releases
+--------
+
+Release 1.0 is the frozen design, and its views come from the final database of the frozen flow (``build/flow/6_final``). Release 1.1 is ECO 1 on that database: ``make eco1-handoff`` writes its views to ``build/eco1/handoff`` from the ECO database (``build/eco1/flow/7_eco``) by the same rules, and ``make eco1-handoff-check`` checks them. Nothing changes for the chip at the ports. The pins, their order and shapes, the outline, the clock tree, the scan chains and the placement of every cell of 1.0 are those of 1.0, and the supply straps and feed points are unchanged. ECO 1 changes only what a point with all return flags zero does (Interface specification, Voxelization), with 20 cells in the four voxelizer lanes. Every value of the 1.1 Liberty views lies within 0.1 ps of the 1.0 view of its corner, and the area grows by 1.75 um², so a top that met timing with 1.0 takes 1.1 in its place (run eco1-1).
+
 Clocks
 ------
 

@@ -184,7 +184,7 @@ A file holds ``beat`` lines of up to four points ``x,y,z,intensity,flags`` (with
 Results
 -------
 
-These figures were measured in Verilator on the RTL with ``WINDOW_DEPTH`` 14, at a period of 0.952 ns, one run at a time, by ``make sim``.
+These figures were measured in Verilator on the RTL with ``WINDOW_DEPTH`` 14, at a period of 0.952 ns, one run at a time, by ``make sim``. The cycles of ``window`` and ``backpressure`` are those of the bench of run mutants-1, which added directed cases to both, and their times are from before that run.
 
 .. list-table::
    :header-rows: 1
@@ -203,11 +203,11 @@ These figures were measured in Verilator on the RTL with ``WINDOW_DEPTH`` 14, at
      - one bank 1.000 operations a cycle, 0.895 when every operation evicts, plane 4.000 and line 4.000 points a cycle
    * - ``window``
      - 1.16
-     - 58,919
+     - 79,303
      - 3.230 points a cycle with one, two, three and four keys a beat
    * - ``backpressure``
      - 1.77
-     - 74,156
+     - 94,702
      - ``age_out_cycles`` 4,731 (bounds 3,840 to 6,244), ``age_first_out_cycles`` 12,931 (earliest 12,736)
    * - ``config``
      - 0.45

@@ -61,3 +61,12 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $results/7_eco_pg.v
 write_sdc $results/7_eco.sdc
 read_extracted 7_eco
 report_stage 7_eco
+
+# the worst paths through the patch
+set patch_outputs [get_pins -of_objects [get_cells eco1_*] -filter "direction == output"]
+set report $reports/7_eco.patch.rpt
+file delete -force $report
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -through $patch_outputs -digits 1 >> $report
+  report_checks -corner $corner -path_delay min -through $patch_outputs -digits 1 >> $report
+}
