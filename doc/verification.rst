@@ -335,3 +335,26 @@ Sign-off's mutant check of this bench catches 28 of 30 mutants over all modules 
      - ``age_under_holds``: 768 low codes under one-cycle bank holds every sixth cycle at ``TICK`` 64 and ``LIMIT`` 200
      - not equivalent; it runs the epoch fast only under hold patterns that the ports have not produced
 
+
+ECO 1
+-----
+
+ECO 1 clips a point whose return flags are all zero (Interface specification, Voxelization). The frozen bench in ``tb/`` stays as it is for release 1.0. The bench of ECO 1 is ``eco/bench.patch``, which ``make eco1-src`` applies to a copy together with the RTL and model patches, and the ECO's sign-off configuration runs it from there. Sign-off takes at most twelve bench runs, so ``+test`` takes a list and the new cases ride on two of the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+   * - ``banks,no_return``
+     - A zero-flag point alone in each lane, beside three kept points in each lane, and in all four lanes of a beat. A kept code that shares its beat with zero-flag points of the same code, for all 16 lane masks and with zero-flag intensities of 255 against kept ones of 20 or less, so that a merge that takes the clipped point's intensity, count or flags is seen. One kept point with zero-flag points of its code at ``MIN_COUNT`` 2, which must be dropped. Every single flag bit, 0x01 and 0x80 among them, in every lane, all kept. Frames of zero-flag points only, one with partial ``tkeep`` groups, one of a single beat that carries ``tlast``, and one outside the box, each ending with one ``tlast`` beat on each stream and ``COUNT_CLIPPED`` equal to its points. The lane and merge cases again at ``EMIT_LEVEL`` 4 with both outputs ready 30% of the time.
+   * - ``reset,no_return_load``
+     - Zero-flag points queued during a core reset, the first taken on the edge where ``s_pts_tready`` rises, with ``COUNT_CLIPPED`` exact after the reset. Clustered and descending traffic with one point in four zero-flag under 30% and 40% ready and 3,000 cycles with both outputs stalled. The scan workload with one point in sixteen zero-flag at 50% ready, and a frame with aging on.
+   * - ``random``
+     - About one present point in sixteen has zero flags, drawn from a random source of its own, so that each seed's frames are otherwise those of 1.0. The run fails if no point had zero flags.
+   * - ``workload``
+     - Fails if any of its points has zero flags, so its throughput and spill share stay comparable with 1.0.
+
+Each case is judged by the model and the counters, and the directed ones also by the exact voxel of each code and the growth of ``COUNT_CLIPPED`` and ``COUNT_DROPPED``. On the frozen RTL the patched bench fails (run eco1-2): ``banks,no_return`` with 186 errors, ``reset,no_return_load`` with 1,177 and ``random`` seed 1 with 21, while ``workload`` passes. In scratch copies of the patched RTL, zero flags clipped only in lane 0, a zero-flag point dropped but not counted, one counted but still merged, the flags taken one stage early, and flag bit 7 ignored each made ``no_return``, ``no_return_load`` and all three ``random`` seeds fail.
+
+On the patched copy, sign-off's bench, coverage and mutant checks pass with the kit's bars (run eco1-2): the workload gives 3.441 points a cycle with a spill share of 0.980, as in 1.0, and the mutant check leaves the four survivors of 1.0 above and no other. The back-pressure, scan and aging cases of ``no_return_load`` are judged by the model and the counters only, and a zero-flag frame that arrives while the window still holds entries of the frame before is not tried.
