@@ -355,6 +355,6 @@ ECO 1 clips a point whose return flags are all zero (Interface specification, Vo
    * - ``workload``
      - Fails if any of its points has zero flags, so its throughput and spill share stay comparable with 1.0.
 
-Each case is judged by the model and the counters, and the directed ones also by the exact voxel of each code and the growth of ``COUNT_CLIPPED`` and ``COUNT_DROPPED``. On the frozen RTL the patched bench fails (run eco1-2): ``banks,no_return`` with 186 errors, ``reset,no_return_load`` with 1,177 and ``random`` seed 1 with 21, while ``workload`` passes. In scratch copies of the patched RTL, zero flags clipped only in lane 0, a zero-flag point dropped but not counted, one counted but still merged, the flags taken one stage early, and flag bit 7 ignored each made ``no_return``, ``no_return_load`` and all three ``random`` seeds fail.
+Each case is judged by the model and the counters, and the directed ones also by the exact voxel of each code and the growth of ``COUNT_CLIPPED`` and ``COUNT_DROPPED``. On the frozen RTL the patched bench fails (run eco1-2): ``banks,no_return`` with 186 errors, ``reset,no_return_load`` with 1,177 and ``random`` seed 1 with 21, while ``workload`` passes. In scratch copies of the patched RTL, zero flags clipped only in lane 0, a zero-flag point dropped but not counted, one counted but still merged, the flags taken one stage early, and flag bit 7 ignored each made the zero-flag cases and all three ``random`` seeds fail (with the cases as runs of their own, before they moved into ``banks`` and ``reset``).
 
 On the patched copy, sign-off's bench, coverage and mutant checks pass with the kit's bars (run eco1-2): the workload gives 3.441 points a cycle with a spill share of 0.980, as in 1.0, and the mutant check leaves the four survivors of 1.0 above and no other. The back-pressure, scan and aging cases of ``no_return_load`` are judged by the model and the counters only, and a zero-flag frame that arrives while the window still holds entries of the frame before is not tried.

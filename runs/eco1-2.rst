@@ -60,4 +60,4 @@ Patched copy
      - 0, 28, 108, 110
      - 0, 28, 108, 110
 
-The survivors are those of 1.0, in RTL that the ECO does not touch, and none of them is in the lane. They stay listed in the Verification document with the reasons given there. Five faults in scratch copies of the patched lane (zero flags clipped only in lane 0, a zero-flag point dropped but not counted, counted but still merged, the flags taken one stage early, flag bit 7 ignored) each made ``banks``, ``reset`` and all three ``random`` seeds fail.
+The survivors are those of 1.0, in RTL that the ECO does not touch, and none of them is in the lane. They stay listed in the Verification document with the reasons given there. Five faults in scratch copies of the patched lane (zero flags clipped only in lane 0, a zero-flag point dropped but not counted, counted but still merged, the flags taken one stage early, flag bit 7 ignored) each made the zero-flag cases and all three ``random`` seeds fail. Those fault runs used the bench as it stood before its cases moved into ``banks`` and ``reset``, when they were runs of their own with the same bodies.
