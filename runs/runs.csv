@@ -30,3 +30,5 @@ handoff-1,6_final,synthesized depth 14 final,,,,,,,hand-off views from the final
 mutants-1,,rtl 89a1260,,,,,,,mutant check on the new bench: 28 of 30 and 18 of 20 caught; 4 survivors, none proved equivalent
 signoff-4,6_final,synthesized depth 14 final,met,0.0,met,0,0,20227,whole sign-off of the frozen commit ae3df9e from a clean clone: SIGNOFF OPEN with the router tool item alone; 27 passed; every own check passed
 release-1,6_final,synthesized depth 14 final,met,0.0,met,0,0,20227,release run of ae3df9e: SIGNOFF FAIL on the router rules tool item alone; 28 passed; record 34 of 34
+signoff-5,6_final,synthesized depth 14 final,met,0.0,met,0,0,20227,whole sign-off of the frozen design at d2d9397 from a clean clone: SIGNOFF OPEN with the router tool item alone; 28 passed; record 34 of 34; final DEF byte for byte that of signoff-4
+eco1-1,7_eco,ECO 1 on 6_final,met,0.0,met,0,0,20229,ECO 1 patch and stage: 8 registers changed; 20 cells added; 0 removed; 61 nets rerouted; flow slacks those of 1.0
