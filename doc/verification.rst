@@ -296,7 +296,7 @@ These faults were tried against the split marks and the reset timing of this rev
 Own checks
 ----------
 
-``make scan-shift`` shifts 256 random bits through every chain of the final netlist. It compares each output with its input after the chain's length, inverted where the chain has an odd number of stages. ``make targets`` measures the targets that sign-off does not: clock insertion delay and skew, the SLVT share, the strap track share, shapes above M7 in the GDS, and the floorplan and scan targets. Each was seen to fail on a deliberately damaged copy of its input. The clock target reads the parasitics that the hand-off extracts from the final DEF as sign-off does, and counts latency from the clock pin, at SS and FF (run clock-1). The floorplan target holds the die and core to the frozen outline and the die area to its goal, and failed on a widened die (run flow-7). ``make handoff-check`` checks the hand-off views and reads them back in a top (run handoff-1). ``make signoff`` runs all of these, the equivalence proof of the final netlist and the four-state and start-state runs before the sign-off.
+``make scan-shift`` shifts 256 random bits through every chain of the final netlist. It compares each output with its input after the chain's length, inverted where the chain has an odd number of stages. ``make targets`` measures the targets that sign-off does not: clock insertion delay and skew, the SLVT share, the strap track share, shapes above M7 in the GDS, and the floorplan and scan targets. Each was seen to fail on a deliberately damaged copy of its input. The clock target reads the parasitics that the hand-off extracts from the final DEF as sign-off does, and counts latency from the clock pin, at SS and FF (run clock-1). The floorplan target holds the die and core to the frozen outline and the die area to its goal, and failed on a widened die (run flow-7). ``make handoff-check`` checks the hand-off views and reads them back in a top (run handoff-1). ``make frozen-check`` holds the rebuilt final DEF of the frozen design byte for byte to that of release 1.0 and failed, as it should, on a wrong hash. ``make signoff`` runs all of these, the equivalence proof of the final netlist and the four-state and start-state runs before the sign-off of the frozen design, and then the same checks on ECO 1 before its own sign-off: the targets on the ECO layout with the scan chains of 1.0, the scan shift through the ECO netlist, the proof of that netlist against the patched RTL, the patched copy's four-state and start-state runs, and the 1.1 views.
 
 Not covered
 -----------
