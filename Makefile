@@ -390,8 +390,8 @@ define eco_stage
 	@head -8 $(ECO_FLOW)/reports/$(2).summary.rpt 2>/dev/null || true
 endef
 
-$(eval $(call key_rule,eco1_patch,$(COMMON_INPUTS) flow/eco1_patch.tcl $(ECO_FLOW)/patch.tcl $(KEYS)/final))
-$(eval $(call key_rule,eco1_final,$(COMMON_INPUTS) flow/eco1_final.tcl $(KEYS)/eco1_patch))
+$(eval $(call key_rule,eco1_patch,$(COMMON_INPUTS) flow/eco1_patch.tcl flow/eco_place.tcl $(ECO_FLOW)/patch.tcl $(KEYS)/final))
+$(eval $(call key_rule,eco1_final,$(COMMON_INPUTS) flow/eco1_final.tcl flow/eco_place.tcl $(KEYS)/eco1_patch))
 $(eval $(call key_rule,eco1_gds,flow/merge_gds.py $(KEYS)/eco1_final))
 
 $(ECO_FLOW)/7_2_route.odb: $(KEYS)/eco1_patch | $(FLOW_DIR)/6_final.odb

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] eco_place.tcl]
 
 load_stage 7_2_route
 set ::clock_tree_built 1
@@ -23,26 +24,12 @@ foreach corner {slow fast} {
 }
 
 if {$needs_repair} {
-  set frozen_status {}
-  foreach inst [$block getInsts] {
-    dict set frozen_status [$inst getName] [$inst getPlacementStatus]
-  }
+  set frozen_status [placement_snapshot]
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
-  foreach inst [$block getInsts] {
-    if {[dict exists $frozen_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  dict for {name status} $frozen_status {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setPlacementStatus $status
-    }
-  }
+  place_added_cells $frozen_status
   global_route -end_incremental -verbose
   filler_placement $fill_cells
   global_connect

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] eco_place.tcl]
 
 # the routed database of release 1.0
 read_technology
@@ -20,10 +21,7 @@ remove_fillers
 global_route -start_incremental
 
 # every cell of 1.0 stays where it is
-set frozen_status {}
-foreach inst [$block getInsts] {
-  dict set frozen_status [$inst getName] [$inst getPlacementStatus]
-}
+set frozen_status [placement_snapshot]
 source $::env(ECO_PATCH)
 
 set patch_cells {}
@@ -92,18 +90,7 @@ puts "eco1: [llength $patch_cells] cells added"
 lappend touched_nets {*}$::eco_rewired_nets
 set touched_nets [lsort -unique $touched_nets]
 
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {name status} $frozen_status {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus $status
-  }
-}
+place_added_cells $frozen_status
 check_placement
 save_stage 7_1_patch
 
