@@ -146,3 +146,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 89a1260, with ``WINDOW_DEPTH`` at 14 and 84,951 cells by synthesis. The die and core outline was fixed from that netlist (Floorplan, Die and core). From the freeze on, a change to ``rtl/`` names its reason in its commit message and in a run record: a failing test, a report line or a row of the Design review. Timing that moves after the freeze is mended by a scripted ECO on the routed database, not by an RTL edit.
+
+A functional change after release 1.0 is made as an ECO. The frozen RTL, bench and flow stay as they are, so that ``make`` rebuilds the 1.0 database byte for byte. The change is a set of patches in ``eco/`` that make applies to a copy, a scripted stage on the 1.0 routed database, and a sign-off configuration of its own with the same limits, a ``[frozen]`` table and its own goals: at most 100 cells added, no cell of 1.0 moved and at most 1,000 nets routed again. ECO 1, the clipping of points without a return, is release 1.1.
