@@ -31,3 +31,35 @@ vsf,setup_slack_ns,0.024586
 vsf,synth_cells,84933
 vsf,timed_endpoints,76175
 vsf,wire_length_um,696685
+vsf_eco1,bench_age_first_out_cycles,12931
+vsf_eco1,bench_age_out_cycles,4731
+vsf_eco1,bench_apply_handshake_cycles,48
+vsf_eco1,bench_cycles,10490
+vsf_eco1,bench_hold_age_first_out_cycles,15381
+vsf_eco1,bench_line_points_per_cycle,4
+vsf_eco1,bench_one_bank_evicting_ops_per_cycle,0.895
+vsf_eco1,bench_one_bank_ops_per_cycle,1
+vsf_eco1,bench_plane_points_per_cycle,4
+vsf_eco1,bench_points_per_cycle,3.441
+vsf_eco1,bench_points_per_voxel,2.12
+vsf_eco1,bench_reset_ready_cycles,141
+vsf_eco1,bench_snapshot_handshake_cycles,30
+vsf_eco1,bench_spill_fraction,0.98
+vsf_eco1,bench_split_points_per_cycle,3.206
+vsf_eco1,bench_window_1_keys_points_per_cycle,3.23
+vsf_eco1,bench_window_2_keys_points_per_cycle,3.23
+vsf_eco1,bench_window_3_keys_points_per_cycle,3.23
+vsf_eco1,bench_window_4_keys_points_per_cycle,3.23
+vsf_eco1,cell_area_um2,15010.5
+vsf_eco1,core_area_um2,32796.8
+vsf_eco1,die_area_um2,34414.6
+vsf_eco1,excepted_endpoints,1686
+vsf_eco1,exceptions,17
+vsf_eco1,hold_slack_ns,0.007894
+vsf_eco1,max_delays_ns,5.952
+vsf_eco1,period_ns,0.952
+vsf_eco1,power_mw,114.781
+vsf_eco1,setup_slack_ns,0.024585
+vsf_eco1,synth_cells,84924
+vsf_eco1,timed_endpoints,76175
+vsf_eco1,wire_length_um,696910
