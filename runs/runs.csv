@@ -34,3 +34,4 @@ signoff-5,6_final,synthesized depth 14 final,met,0.0,met,0,0,20227,whole sign-of
 eco1-1,7_eco,ECO 1 on 6_final,met,0.0,met,0,0,20229,ECO 1 patch and stage: 8 registers changed; 20 cells added; 0 removed; 61 nets rerouted; flow slacks those of 1.0
 eco1-3,7_eco,ECO 1 on 6_final,met,0.0,met,0,0,20229,first whole sign-off of ECO 1 from a clean clone of 84a7f8b: SIGNOFF FAIL on the router tool item alone; no pending row named vsf_eco1; 28 passed; every own check passed
 eco1-4,7_eco,ECO 1 on 6_final,met,0.0,met,0,0,20229,whole sign-off of ECO 1 on the build of eco1-3 at 8840e38: SIGNOFF OPEN with the router tool item alone; 28 passed; 20 cells added; 61 nets rerouted
+release-2,7_eco,ECO 1 on 6_final,met,0.0,met,0,0,20229,release run of 9147f73 (release 1.1): SIGNOFF FAIL on the router rules tool item alone; 29 passed; record 34 of 34
