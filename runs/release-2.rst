@@ -1,7 +1,7 @@
 release-2: the release run of 1.1
 =================================
 
-Release 1.1 is commit 9147f73, ECO 1 on the 1.0 database. In the clean clone of runs eco1-3 and eco1-4, brought to that commit, ``make eco1`` rebuilt the ECO stages, whose scripts had been tidied since, and gave the same DEF byte for byte. Then ``signoff run signoff/vsf_eco1.toml --release`` ran in 1,997 s. A release allows no open item, so the router tool item, which the other runs list as open, fails here:
+Release 1.1 is commit 9147f73, ECO 1 on the 1.0 database. In the clean clone of runs eco1-3 and eco1-4, brought to that commit, ``make eco1`` rebuilt the ECO stages, whose scripts had been tidied since, and gave the same DEF byte for byte. Then ``signoff run signoff/vsf_eco1.toml --release`` ran in 2,008 s. A release allows no open item, so the router tool item, which the other runs list as open, fails here:
 
 .. code-block:: text
 
