@@ -244,6 +244,7 @@ test:
 	$(MAKE) targets-ci
 	$(MAKE) frozen-check
 	$(MAKE) eco1
+	$(MAKE) eco1-check
 	python3 tests/ci/flow_check.py --summary $(ECO_FLOW)/reports/7_eco.summary.rpt --drc $(ECO_FLOW)/reports/7_eco.drc.rpt
 	signoff run signoff/vsf_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco1-function
 	$(MAKE) eco1-equiv
@@ -252,7 +253,7 @@ test:
 # for the frozen design and then for the ECO; every check runs, and the
 # failures are listed at the end
 OWN_CHECKS = frozen-check targets scan-shift equiv-final sim-x sim-starts handoff-check
-ECO_OWN_CHECKS = eco1-targets eco1-scan-shift eco1-equiv eco1-sim-x eco1-sim-starts eco1-handoff-check
+ECO_OWN_CHECKS = eco1-check eco1-targets eco1-scan-shift eco1-equiv eco1-sim-x eco1-sim-starts eco1-handoff-check
 SIGNOFF_FLAGS ?=
 
 define signoff_run
@@ -279,16 +280,22 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both designs passed their own checks, and sign-off did not fail"
 
-# the frozen design's final DEF is byte for byte that of release 1.0
+# a released database's final DEF is byte for byte that of its release:
+# 1.0's 6_final.def, and ECO 1's 7_eco.def of release 1.1
 FROZEN_DEF_SHA256 = eco/frozen_def.sha256
+ECO1_DEF_SHA256 = eco/eco1_def.sha256
+
+define def_check
+	@expected=$$(awk '{print $$1}' $(2)); \
+	built=$$(sha256sum $(1) | awk '{print $$1}'); \
+	if [ -n "$$expected" ] && [ "$$built" = "$$expected" ]; then echo "$@: $(notdir $(1)) is that of release $(3) PASS"; \
+	else echo "$@: $(notdir $(1)) is $$built, release $(3) has $$expected FAIL"; exit 1; fi
+endef
 
 frozen-check: $(FLOW_DIR)/6_final.def
-	@expected=$$(awk '{print $$1}' $(FROZEN_DEF_SHA256)); \
-	built=$$(sha256sum $(FLOW_DIR)/6_final.def | awk '{print $$1}'); \
-	if [ -n "$$expected" ] && [ "$$built" = "$$expected" ]; then echo "frozen-check: 6_final.def is that of release 1.0 PASS"; \
-	else echo "frozen-check: 6_final.def is $$built, release 1.0 has $$expected FAIL"; exit 1; fi
+	$(call def_check,$(FLOW_DIR)/6_final.def,$(FROZEN_DEF_SHA256),1.0)
 
-.PHONY: test signoff signoff-frozen signoff-eco1 frozen-check
+.PHONY: test signoff signoff-frozen signoff-eco1 frozen-check eco1-check
 
 # short excerpts of a whole sign-off run for its run record, committed:
 # make excerpts EXCERPT_NAME=signoff-N
@@ -415,6 +422,9 @@ ECO_TARGETS = TARGETS_ROUTED_DEF=$(ECO_FLOW)/7_eco.def TARGETS_GDS=$(ECO_FLOW)/7
   TARGETS_SPEF=$(ECO_DIR)/handoff/vsf.spef TARGETS_DIR=$(ECO_DIR)/targets TARGETS_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
 ECO_VIEWS = VIEW_RESULTS=$(ECO_FLOW) VIEW_STAGE=7_eco VIEWS_DIR=$(ECO_DIR)/handoff VIEW_LOGS=$(ECO_FLOW)/logs \
   HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_check FINAL_NETLIST=$(ECO_FLOW)/7_eco.v
+
+eco1-check: $(ECO_FLOW)/7_eco.def
+	$(call def_check,$(ECO_FLOW)/7_eco.def,$(ECO1_DEF_SHA256),1.1)
 
 eco1-targets: $(ECO_FLOW)/7_eco.gds
 	$(MAKE) --no-print-directory targets $(ECO_TARGETS)
