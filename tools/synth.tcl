@@ -10,6 +10,7 @@ set option [dict create \
   effort medium \
   leak_price 0.5 \
   slvt_limit 0.20 \
+  derate 0 \
   files ""]
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value] || ![dict exists $option $key]} {
@@ -41,8 +42,13 @@ set_dont_use {*xp*_ASAP7_75t_* SDF* DFFHQx4* DFFL* DHL* DLL* DFF*_SL ICG*_SL}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_port_buffer BUFx2_ASAP7_75t_L
 
-# SLVT is priced by its leakage so that it goes to late paths only
-set_layout_estimate -figures [list leak_price [dict get $option leak_price]]
+# SLVT is priced by its leakage so that it goes to late paths only, and a
+# derate, where given, keeps a share of each register path for layout
+set figures [list leak_price [dict get $option leak_price]]
+if {[dict get $option derate] != 0} {
+  lappend figures derate [dict get $option derate]
+}
+set_layout_estimate -figures $figures
 
 # registers as written, for the rtl check and the scan swap
 set_register_policy keep

@@ -20,7 +20,7 @@ space := $(empty) $(empty)
 # synthesis
 $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SYNTH_SDC) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) out=$(SYNTH_DIR) sdc=$(SYNTH_SDC) depth=$(WINDOW_DEPTH) files="$(RTL_FILES)" \
+	$(SYNTH_RUN) out=$(SYNTH_DIR) sdc=$(SYNTH_SDC) depth=$(WINDOW_DEPTH) files="$(RTL_FILES)" $(SYNTH_SETTINGS) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	tail -1 $(SYNTH_DIR)/counts.txt
