@@ -5,7 +5,7 @@ patience = 3
 [files]
 synth = "build/eco1/synth/vsf.v"
 def = "build/eco1/flow/7_eco.def"
-gds = "build/eco1/flow/7_eco.gds"
+gds = ["build/platform/gds/asap7sc7p5t_28_L_220121a.gds", "build/platform/gds/asap7sc7p5t_28_SL_220121a.gds"]
 
 [[mode]]
 name = "func"
@@ -42,7 +42,7 @@ reason = "each reset is asserted asynchronously and released through its own two
 # the technology without M8, M9, V7 and V8, derived from the kit at build time
 [platform]
 lef = ["build/platform/lef/asap7_tech_1x_201209.lef", "build/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "build/platform/lef/fakeregfile_128x64.lef"]
-gds = "build/eco1/flow/7_eco.gds"
+gds = ["build/platform/gds/asap7sc7p5t_28_L_220121a.gds", "build/platform/gds/asap7sc7p5t_28_SL_220121a.gds"]
 
 # the chip's feed points on M7, one rail every 40 um, VDD and VSS 20 um apart
 [power]
