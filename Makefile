@@ -126,6 +126,15 @@ $(REPORTS)/3_place_units.png: $(FLOW_DIR)/3_place.odb flow/unit_picture.py
 	  $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef) \
 	  > $(LOGS)/3_place_units.log 2>&1 || (tail -5 $(LOGS)/3_place_units.log; exit 1)
 
+# the named port and insert paths of a stage: make port-paths PATHS_STAGE=3_place
+PATHS_STAGE ?= 6_final
+port-paths: $(FLOW_DIR)/$(PATHS_STAGE).odb
+	PATHS_STAGE=$(PATHS_STAGE) $(PNR_RUN) flow/port_paths.tcl > $(LOGS)/$(PATHS_STAGE)_port_paths.log 2>&1 \
+	  || (tail -20 $(LOGS)/$(PATHS_STAGE)_port_paths.log; exit 1)
+	cat $(REPORTS)/$(PATHS_STAGE).port_paths.rpt
+
+.PHONY: port-paths
+
 pictures: $(addprefix $(REPORTS)/,1_floorplan.png 2_pdn.png 3_place.png 3_place_units.png 6_final.png)
 
 # hand-off views for the chip, from the final database: the parasitics as
@@ -250,7 +259,7 @@ test:
 	$(MAKE) eco1-equiv
 
 # every level from a clean checkout to GDS, the own checks and the sign-off,
-# for the frozen design and then for the ECO; every check runs, and the
+# for the frozen design, ECO 1 and speed grade 1150; every check runs, and the
 # failures are listed at the end
 OWN_CHECKS = frozen-check targets scan-shift equiv-final sim-x sim-starts handoff-check
 ECO_OWN_CHECKS = eco1-check eco1-targets eco1-scan-shift eco1-equiv eco1-sim-x eco1-sim-starts eco1-handoff-check
@@ -273,12 +282,16 @@ signoff-frozen: gds handoff
 signoff-eco1: eco1 eco1-handoff
 	$(call signoff_run,vsf_eco1,$(ECO_OWN_CHECKS))
 
+signoff-1150: g1150 g1150-handoff
+	$(call signoff_run,vsf_1150,$(G_OWN_CHECKS))
+
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-frozen || failed="$$failed frozen"; \
 	$(MAKE) --no-print-directory signoff-eco1 || failed="$$failed eco1"; \
+	$(MAKE) --no-print-directory signoff-1150 || failed="$$failed 1150"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both designs passed their own checks, and sign-off did not fail"
+	echo "signoff: the three designs passed their own checks, and sign-off did not fail"
 
 # a released database's final DEF is byte for byte that of its release:
 # 1.0's 6_final.def, and ECO 1's 7_eco.def of release 1.1
@@ -295,7 +308,7 @@ endef
 frozen-check: $(FLOW_DIR)/6_final.def
 	$(call def_check,$(FLOW_DIR)/6_final.def,$(FROZEN_DEF_SHA256),1.0)
 
-.PHONY: test signoff signoff-frozen signoff-eco1 frozen-check eco1-check
+.PHONY: test signoff signoff-frozen signoff-eco1 signoff-1150 frozen-check eco1-check
 
 # short excerpts of a whole sign-off run for its run record, committed:
 # make excerpts EXCERPT_NAME=signoff-N
@@ -445,3 +458,46 @@ eco1-handoff-check: eco1-handoff
 	$(MAKE) --no-print-directory handoff-check $(ECO_VIEWS)
 
 .PHONY: $(ECO_OWN_CHECKS) eco1-sim eco1-model eco1-handoff
+
+# Speed grade 1150: the function of release 1.1 built anew at 0.868 ns. The
+# sources and the flow are copied to G_SRC with eco/*.patch and then
+# grade1150/*.patch applied, and the copy builds into G_DIR through its own
+# build link, so that no file of releases 1.0 and 1.1 changes.
+G_DIR = $(BUILD)/g1150
+G_SRC = $(G_DIR)/src
+G_FLOW = $(G_DIR)/flow
+G_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade1150/*.patch))
+G_SOURCES = $(ECO_SOURCES) $(sort $(wildcard flow/*))
+G_PERIOD_NS = 0.868
+G_MAKE = $(MAKE) --no-print-directory -C $(G_SRC) SIM_PERIOD_NS=$(G_PERIOD_NS) $(G_SYNTH_FLAGS)
+
+$(eval $(call key_rule,g1150_src,$(G_SOURCES) $(G_PATCHES)))
+
+$(G_SRC)/.done: $(KEYS)/g1150_src
+	rm -rf $(G_SRC)
+	mkdir -p $(G_SRC)
+	cp --parents $(G_SOURCES) $(G_SRC)
+	ln -s .. $(G_SRC)/build
+	for patch in $(G_PATCHES); do patch -p1 -s -d $(G_SRC) < $$patch || exit 1; done
+	touch $@
+
+g1150-src: $(G_SRC)/.done
+
+# stages in the copy, each redone when its inputs' content changes
+G_STAGES = synth floorplan pdn place cts groute droute final gds pictures
+
+$(addprefix g1150-,$(G_STAGES)): g1150-%: $(G_SRC)/.done
+	$(G_MAKE) $*
+
+g1150: g1150-gds g1150-pictures
+
+# the grade's own checks, run in the copy on the grade's database: the layout
+# targets, the scan shift, the final netlist proved equal to the grade's RTL,
+# the four-state and start-state runs at the grade's period, and its views
+G_OWN_CHECKS = g1150-targets g1150-scan-shift g1150-equiv-final g1150-sim-x g1150-sim-starts g1150-handoff-check
+G_CHECKS = targets scan-shift equiv-final sim sim-x sim-starts handoff handoff-check
+
+$(addprefix g1150-,$(filter-out $(G_STAGES),$(G_CHECKS))): g1150-%: g1150-gds
+	$(G_MAKE) $*
+
+.PHONY: g1150-src g1150 $(addprefix g1150-,$(G_STAGES) $(G_CHECKS))
