@@ -339,7 +339,7 @@ Sign-off's mutant check of this bench catches 28 of 30 mutants over all modules 
 ECO 1
 -----
 
-ECO 1 clips a point whose return flags are all zero (Interface specification, Voxelization). The frozen bench in ``tb/`` stays as it is for release 1.0. The bench of ECO 1 is ``eco/bench.patch``, which ``make eco1-src`` applies to a copy together with the RTL and model patches, and the ECO's sign-off configuration runs it from there. Sign-off takes at most twelve bench runs, so ``+test`` takes a list and the new cases ride on two of the twelve runs.
+ECO 1 clips a point whose return flags are all zero (Interface specification, Voxelization). The frozen bench in ``tb/`` stays as it is for release 1.0. The bench of ECO 1 is ``eco/bench.patch``, which ``make eco1-src`` applies to a copy together with the RTL and model patches, and the ECO's sign-off configuration runs it from there. Sign-off takes at most twelve bench runs, so ``+test`` takes a list and the new cases ride on three of the twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +348,8 @@ ECO 1 clips a point whose return flags are all zero (Interface specification, Vo
      - cases
    * - ``banks,no_return``
      - A zero-flag point alone in each lane, beside three kept points in each lane, and in all four lanes of a beat. A kept code that shares its beat with zero-flag points of the same code, for all 16 lane masks and with zero-flag intensities of 255 against kept ones of 20 or less, so that a merge that takes the clipped point's intensity, count or flags is seen. One kept point with zero-flag points of its code at ``MIN_COUNT`` 2, which must be dropped. Every single flag bit, 0x01 and 0x80 among them, in every lane, all kept. Frames of zero-flag points only, one with partial ``tkeep`` groups, one of a single beat that carries ``tlast``, and one outside the box, each ending with one ``tlast`` beat on each stream and ``COUNT_CLIPPED`` equal to its points. The lane and merge cases again at ``EMIT_LEVEL`` 4 with both outputs ready 30% of the time.
+   * - ``window,no_return_window``
+     - A frame of kept points whose ten codes with the top bit clear are evicted by collision at ``EMIT_LEVEL`` ``WINDOW_DEPTH - 4``, so the window holds ten entries of the open frame when its empty ``tlast`` beat is taken 300 cycles later, and no voxel may have left on either stream by then. The first beat of the next frame must be on the bus on the following edge and not be taken. The window sends at most four voxels a cycle, so at least six of the entries are still in it as that frame arrives. The next frame holds points with no return only, on the held codes, or kept points of intensity 20 or less and points with no return of intensity 255 in each beat of a held code, ending with a beat of no return only. Both kinds are run with both outputs ready, with ``m_vox_*`` stalled for 2,000 cycles from the ``tlast`` edge, and with both outputs ready 30% of the time, where the frame of no return is one beat with ``tlast``. Every held entry must leave on ``m_vox_*``, at least six of them after the next frame arrived, and the next frame's first beat must be taken only after exactly one ``tlast`` beat on each stream.
    * - ``reset,no_return_load``
      - Zero-flag points queued during a core reset, the first taken on the edge where ``s_pts_tready`` rises, with ``COUNT_CLIPPED`` exact after the reset. Clustered and descending traffic with one point in four zero-flag under 30% and 40% ready and 3,000 cycles with both outputs stalled. The scan workload with one point in sixteen zero-flag at 50% ready, and a frame with aging on.
    * - ``random``
@@ -357,4 +359,6 @@ ECO 1 clips a point whose return flags are all zero (Interface specification, Vo
 
 Each case is judged by the model and the counters, and the directed ones also by the exact voxel of each code and the growth of ``COUNT_CLIPPED`` and ``COUNT_DROPPED``. On the frozen RTL the patched bench fails (run eco1-2): ``banks,no_return`` with 186 errors, ``reset,no_return_load`` with 1,177 and ``random`` seed 1 with 21, while ``workload`` passes. In scratch copies of the patched RTL, zero flags clipped only in lane 0, a zero-flag point dropped but not counted, one counted but still merged, the flags taken one stage early, and flag bit 7 ignored each made the zero-flag cases and all three ``random`` seeds fail (with the cases as runs of their own, before they moved into ``banks`` and ``reset``).
 
-On the patched copy, sign-off's bench, coverage and mutant checks pass with the kit's bars (run eco1-2): the workload gives 3.441 points a cycle with a spill share of 0.980, as in 1.0, and the mutant check leaves the four survivors of 1.0 above and no other. The back-pressure, scan and aging cases of ``no_return_load`` are judged by the model and the counters only, and a zero-flag frame that arrives while the window still holds entries of the frame before is not tried.
+On the patched copy, sign-off's bench, coverage and mutant checks pass with the kit's bars (run eco1-2): the workload gives 3.441 points a cycle with a spill share of 0.980, as in 1.0, and the mutant check leaves the four survivors of 1.0 above and no other. The back-pressure, scan and aging cases of ``no_return_load`` are judged by the model and the counters only.
+
+The Interface specification (section Frame end) keeps ``s_pts_tready`` low until both ``tlast`` beats of a frame have left, so a frame that arrives behind held entries waits at the input until the window has drained. ``no_return_window`` checks that the beat is offered while the entries are held and taken only after the drain. Whether the entries are in the window or already in the output register is inferred from the window's rate of four voxels a cycle and its ``EMIT_LEVEL`` rule, and cannot be seen at the ports. On a copy of the patched sources with the RTL of 1.0, ``window,no_return_window`` failed with 69 errors, all in ``no_return_window``: each frame behind the held entries sent voxels for its points with no return, and ``COUNT_CLIPPED`` did not grow. The rest of ``window`` passed there. In a scratch copy of the bench, two codes more than ``EMIT_LEVEL`` made the placement checks fail with voxels sent before the ``tlast`` beat, and a pause of three cycles before the next frame's first beat made them fail with the beat not offered on the edge after it. The check that the next frame's first beat waits for both ``tlast`` beats was not seen to fail, because it would take a faulty copy of the RTL.

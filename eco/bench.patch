@@ -1,8 +1,7 @@
-diff --git a/tb/vsf_stimulus_pkg.sv b/tb/vsf_stimulus_pkg.sv
-index 510b7f2..e6eb212 100644
---- a/tb/vsf_stimulus_pkg.sv
-+++ b/tb/vsf_stimulus_pkg.sv
-@@ -22,6 +22,13 @@ package vsf_stimulus_pkg;
+diff -ruN a/tb/vsf_stimulus_pkg.sv b/tb/vsf_stimulus_pkg.sv
+--- a/tb/vsf_stimulus_pkg.sv	2026-12-24 09:25:50.879381509 +0000
++++ b/tb/vsf_stimulus_pkg.sv	2026-12-24 09:33:46.525407123 +0000
+@@ -22,6 +22,13 @@
      logic [41:0] codes[$];
      logic [41:0] steer[1024];
      bit steer_complete;
@@ -16,7 +15,7 @@ index 510b7f2..e6eb212 100644
  
      function new(int seed);
        reseed(seed);
-@@ -31,6 +38,7 @@ package vsf_stimulus_pkg;
+@@ -31,6 +38,7 @@
      function void reseed(int seed);
        state = 64'h9e37_79b9_7f4a_7c15 ^ longint'(seed);
        for (int i = 0; i < 4; i++) void'(next());
@@ -24,7 +23,7 @@ index 510b7f2..e6eb212 100644
      endfunction
  
      // random numbers
-@@ -680,6 +688,176 @@ package vsf_stimulus_pkg;
+@@ -680,6 +688,229 @@
        for (int i = 0; i < count; i++) codes.push_back(code_in(i % 8 == 2 ? 3 : i % 8, (5 * i) % 128, {7'd0, 35'(next())}));
      endfunction
  
@@ -198,14 +197,66 @@ index 510b7f2..e6eb212 100644
 +      mark_last();
 +    endfunction
 +
++    // Count codes with the top bit clear, each in a set of its own and evicted in the frame by a
++    // code of its set with the top bit set, so that the window holds count entries of the open
++    // frame and the flush adds count larger codes. The held codes are left in codes, and the
++    // tlast beat, which carries no point, comes pause cycles after the last eviction.
++    function void held_entries(int count, int pause);
++      logic [41:0] later[$];
++      codes.delete();
++      for (int i = 0; i < count; i++) begin
++        codes.push_back(code_in(i % 8, 64 + i / 8, {1'b0, 41'(next())}));
++        later.push_back(code_in(i % 8, 64 + i / 8, {1'b1, 41'(next())}));
++      end
++      foreach (codes[i]) single(random_point(codes[i]));
++      foreach (later[i]) single(random_point(later[i]));
++      beats.push_back(make_beat(64'(next()), 64'(next()), 64'(next()), 64'(next()), 4'b0000, 1'b1, pause));
++    endfunction
++
++    function void noted_code(logic [41:0] code);
++      want_count[code] = 0;
++      want_sum[code] = 0;
++      want_flags[code] = 8'h00;
++    endfunction
++
++    // A frame on the codes left in codes. Without kept, count points with no return, four a beat,
++    // with a partial lane group in every fourth beat. With kept, one beat for each of count codes
++    // that mixes kept points of intensity 20 or less with points of no return of intensity 255,
++    // and a last beat of points with no return only.
++    function void on_held_codes(bit kept, int count);
++      foreach (codes[i]) noted_code(codes[i]);
++      if (!kept) begin
++        for (int i = 0; i < count; i += 4) begin
++          logic [63:0] lane[4];
++          for (int l = 0; l < 4; l++) lane[l] = noted_point(codes[(i + l) % codes.size()], 8'hff, 8'h00);
++          add(lane[0], lane[1], lane[2], lane[3], 4'b1111);
++          if (i % 16 == 12) beats[$].keep[8*below(4) +: 8] = 8'h7f;
++        end
++      end else begin
++        for (int i = 0; i < count; i++) begin
++          logic [41:0] code;
++          logic [63:0] lane[4];
++          logic [3:0] kept_lanes;
++          code = codes[i % codes.size()];
++          kept_lanes = 4'(between(1, 14));
++          for (int l = 0; l < 4; l++) begin
++            lane[l] = kept_lanes[l] ? noted_point(code, 8'(below(21)), 8'(1 << below(8))) : noted_point(code, 8'hff, 8'h00);
++          end
++          add(lane[0], lane[1], lane[2], lane[3], 4'b1111);
++        end
++        add(noted_point(codes[0], 8'hff, 8'h00), noted_point(codes[1 % codes.size()], 8'hff, 8'h00),
++            noted_point(codes[2 % codes.size()], 8'hff, 8'h00), noted_point(codes[3 % codes.size()], 8'hff, 8'h00), 4'b1111);
++      end
++      mark_last();
++    endfunction
++
      function setting_t random_setting(int depth);
        setting_t s;
        s = reset_setting(depth);
-diff --git a/tb/vsf_tb.sv b/tb/vsf_tb.sv
-index 1bbf7ca..3118582 100644
---- a/tb/vsf_tb.sv
-+++ b/tb/vsf_tb.sv
-@@ -1271,6 +1271,7 @@ module vsf_tb;
+diff -ruN a/tb/vsf_tb.sv b/tb/vsf_tb.sv
+--- a/tb/vsf_tb.sv	2026-12-24 09:25:50.879580571 +0000
++++ b/tb/vsf_tb.sv	2026-12-24 09:34:16.398649338 +0000
+@@ -1271,6 +1271,7 @@
      measure_start();
      stim.scan(0, 512);
      stim.scan(512, 512);
@@ -213,7 +264,7 @@ index 1bbf7ca..3118582 100644
      wait_idle();
      rate = measured_rate();
      spill_fraction = real'(window_spilled) / real'(window_emitted + window_spilled);
-@@ -2622,10 +2623,15 @@ module vsf_tb;
+@@ -2622,10 +2623,15 @@
    task automatic test_random(int seed);
      int frames;
      bit resets;
@@ -229,7 +280,7 @@ index 1bbf7ca..3118582 100644
        if (stim.below(3) == 0) begin
          wait_idle();
          use_setting(stim.random_setting(depth));
-@@ -2635,6 +2641,7 @@ module vsf_tb;
+@@ -2635,6 +2641,7 @@
        spl_ready_percent = (stim.below(3) == 0) ? 100 : stim.between(5, 100);
        burst_length = (stim.below(4) == 0) ? stim.between(20, 300) : 0;
        shape = stim.below(8);
@@ -237,7 +288,7 @@ index 1bbf7ca..3118582 100644
        case (shape)
          0: stim.last_empty();
          1: stim.cluster(stim.between(1, 4), 4, 4, 4, 70);
-@@ -2647,6 +2654,9 @@ module vsf_tb;
+@@ -2647,6 +2654,9 @@
          end
          default: stim.cluster(stim.between(200, 800), stim.between(8, 24), stim.between(8, 24), stim.between(8, 24), 100, 100);
        endcase
@@ -247,7 +298,7 @@ index 1bbf7ca..3118582 100644
  
        // an apply in mid-frame reaches the next frame
        if (stim.below(4) == 0 && stim.beats.size() > 40) begin
-@@ -2675,12 +2685,292 @@ module vsf_tb;
+@@ -2675,12 +2685,409 @@
      spl_ready_percent = 100;
      burst_length = 0;
      check_counters();
@@ -529,6 +580,123 @@ index 1bbf7ca..3118582 100644
 +    vox_ready_percent = 100;
 +    spl_ready_percent = 100;
 +    check_counters();
++  endtask
++
++  // frames behind entries held in the window
++
++  // a quarter period after a clk edge, once the monitors have scored it and before the drivers move
++  task automatic after_edge();
++    @(posedge clk);
++    #(clk_period / 4.0);
++  endtask
++
++  // The frame before holds EMIT_LEVEL evictions in the window when its tlast beat is taken, and
++  // the first beat of the frame behind is on the bus on the next edge, so it waits while the
++  // window drains. The window sends at most four voxels a cycle, so at least EMIT_LEVEL - 4 of
++  // those entries are still in it when the beat arrives. With stall set, m_vox is stalled for
++  // 2,000 cycles from the tlast edge.
++  task automatic behind_window(string name, bit kept, int count, bit stall);
++    bit held[logic [41:0]];
++    int entries;
++    int follow;
++    int clipped;
++    int sent;
++    int after;
++    int found;
++    longint accepted;
++    longint deadline;
++    int frames_base;
++    entries = depth - 4;
++    frames_begin();
++    stim.held_entries(entries, 300);
++    foreach (stim.codes[i]) held[stim.codes[i]] = 1'b1;
++    follow = stim.beats.size();
++    stim.want_clear();
++    stim.on_held_codes(kept, count);
++    follow = stim.beats.size() - follow;
++    clipped = stim.no_return_points(0);
++    if (clipped != stim.no_return_points(stim.beats.size() - follow)) fail($sformatf("%s: the frame before has points with no return", name));
++
++    // the tlast beat of the frame before
++    frames_base = frames_in;
++    deadline = cycle + 20000;
++    while (frames_in == frames_base && cycle < deadline) after_edge();
++    if (frames_in == frames_base) begin
++      fail($sformatf("%s: the tlast beat of the frame before was not taken", name));
++      return;
++    end
++    if (vox_frame.item.size() + spl_frame.item.size() != 0) begin
++      fail($sformatf("%s: %0d voxels left before the tlast beat, with %0d evictions at EMIT_LEVEL %0d", name,
++                     vox_frame.item.size() + spl_frame.item.size(), entries, entries));
++    end
++    if (stall) vox_stall = 1'b1;
++    accepted = beats_accepted;
++
++    // the frame behind arrives on the next edge, and the frame before is still open on m_vox
++    after_edge();
++    if (!s_pts_tvalid || stim.beats.size() != follow - 1) begin
++      fail($sformatf("%s: the first beat of the frame behind was not offered on the edge after the tlast beat", name));
++    end
++    if (beats_accepted != accepted) fail($sformatf("%s: the first beat of the frame behind was taken at once", name));
++    if (vox_frames_out != vox_frames_before) fail($sformatf("%s: m_vox_tlast of the frame before had left", name));
++    sent = vox_frame.item.size();
++    if (stall) begin
++      repeat (2000) @(posedge clk);
++      vox_stall = 1'b0;
++    end
++
++    // the frame behind starts only after one tlast beat on each stream
++    while (beats_accepted == accepted && cycle < deadline + 20000) after_edge();
++    if (beats_accepted == accepted) begin
++      fail($sformatf("%s: the frame behind was never taken", name));
++    end else if (vox_frames_out - vox_frames_before != 1 || spl_frames_out - spl_frames_before != 1
++                 || frames_checked - checked_before != 1) begin
++      fail($sformatf("%s: the frame behind started after %0d tlast beats on m_vox and %0d on m_spl, %0d frames checked, expected one each",
++                     name, vox_frames_out - vox_frames_before, spl_frames_out - spl_frames_before, frames_checked - checked_before));
++    end
++
++    // the held entries all leave on m_vox, at least EMIT_LEVEL - 4 of them after the frame behind arrived
++    found = 0;
++    after = 0;
++    foreach (last_vox.item[i]) begin
++      if (held.exists(last_vox.item[i][41:0])) begin
++        found++;
++        if (i >= sent) after++;
++      end
++    end
++    if (found != entries || after < entries - 4) begin
++      fail($sformatf("%s: %0d of %0d held entries left on m_vox, %0d after the frame behind arrived, expected all and %0d or more",
++                     name, found, entries, after, entries - 4));
++    end
++
++    wait_idle();
++    void'(check_wanted(name, 1));
++    if (!kept && last_vox.item.size() + last_spl.item.size() != 0) fail($sformatf("%s: a frame of points with no return sent voxels", name));
++    frames_end(name, 2, clipped);
++    $display("%s: %0d of %0d held entries still to leave when the frame behind arrived", name, after, entries);
++  endtask
++
++  task automatic test_no_return_window();
++    setting_t s;
++    gap_percent = 0;
++    vox_ready_percent = 100;
++    spl_ready_percent = 100;
++    s = unit_setting();
++    s.emit_level = 6'(depth - 4);
++    use_setting(s);
++    behind_window("no return behind held entries", 1'b0, 40, 1'b0);
++    behind_window("shared codes behind held entries", 1'b1, 20, 1'b0);
++    behind_window("no return behind a stalled window", 1'b0, 40, 1'b1);
++    behind_window("shared codes behind a stalled window", 1'b1, 20, 1'b1);
++
++    // slow outputs, and a frame behind of one beat with tlast
++    vox_ready_percent = 30;
++    spl_ready_percent = 30;
++    behind_window("one beat of no return behind held entries, slow outputs", 1'b0, 4, 1'b0);
++    behind_window("shared codes behind held entries, slow outputs", 1'b1, 20, 1'b0);
++    vox_ready_percent = 100;
++    spl_ready_percent = 100;
++    check_counters();
    endtask
  
    // main sequence
@@ -540,7 +708,7 @@ index 1bbf7ca..3118582 100644
  
      // every input driven from time 0, both resets asserted
      rst_n = 1'b0;
-@@ -2778,19 +3068,32 @@ module vsf_tb;
+@@ -2778,19 +3185,33 @@
      applied = shadow;
      in_use = {shadow};
  
@@ -580,21 +748,22 @@ index 1bbf7ca..3118582 100644
 +        "random": test_random(seed);
 +        "no_return": test_no_return();
 +        "no_return_load": test_no_return_load();
++        "no_return_window": test_no_return_window();
 +        default: fail($sformatf("unknown test %s", tests[i]));
 +      endcase
 +    end
      finish_run();
    end
  
-diff --git a/tests/cases/bench_runs.txt b/tests/cases/bench_runs.txt
-index 52f3f10..c8ed912 100644
---- a/tests/cases/bench_runs.txt
-+++ b/tests/cases/bench_runs.txt
+diff -ruN a/tests/cases/bench_runs.txt b/tests/cases/bench_runs.txt
+--- a/tests/cases/bench_runs.txt	2026-12-24 09:25:50.879823826 +0000
++++ b/tests/cases/bench_runs.txt	2026-12-24 09:34:16.399234483 +0000
 @@ -1,9 +1,9 @@
  workload      +test=workload
 -banks         +test=banks
+-window        +test=window
 +banks         +test=banks,no_return
- window        +test=window
++window        +test=window,no_return_window
  backpressure  +test=backpressure
  config        +test=config
 -reset         +test=reset
