@@ -1,6 +1,6 @@
 diff -ruN a/tb/vsf_stimulus_pkg.sv b/tb/vsf_stimulus_pkg.sv
---- a/tb/vsf_stimulus_pkg.sv	2026-12-24 09:25:50.879381509 +0000
-+++ b/tb/vsf_stimulus_pkg.sv	2026-12-24 09:33:46.525407123 +0000
+--- a/tb/vsf_stimulus_pkg.sv
++++ b/tb/vsf_stimulus_pkg.sv
 @@ -22,6 +22,13 @@
      logic [41:0] codes[$];
      logic [41:0] steer[1024];
@@ -254,8 +254,8 @@ diff -ruN a/tb/vsf_stimulus_pkg.sv b/tb/vsf_stimulus_pkg.sv
        setting_t s;
        s = reset_setting(depth);
 diff -ruN a/tb/vsf_tb.sv b/tb/vsf_tb.sv
---- a/tb/vsf_tb.sv	2026-12-24 09:25:50.879580571 +0000
-+++ b/tb/vsf_tb.sv	2026-12-24 09:34:16.398649338 +0000
+--- a/tb/vsf_tb.sv
++++ b/tb/vsf_tb.sv
 @@ -1271,6 +1271,7 @@
      measure_start();
      stim.scan(0, 512);
@@ -756,8 +756,8 @@ diff -ruN a/tb/vsf_tb.sv b/tb/vsf_tb.sv
    end
  
 diff -ruN a/tests/cases/bench_runs.txt b/tests/cases/bench_runs.txt
---- a/tests/cases/bench_runs.txt	2026-12-24 09:25:50.879823826 +0000
-+++ b/tests/cases/bench_runs.txt	2026-12-24 09:34:16.399234483 +0000
+--- a/tests/cases/bench_runs.txt
++++ b/tests/cases/bench_runs.txt
 @@ -1,9 +1,9 @@
  workload      +test=workload
 -banks         +test=banks

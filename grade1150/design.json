@@ -59,7 +59,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=window",
+      "+test=window,no_return_window",
       "+test=banks,no_return",
       "+test=backpressure",
       "+test=config",
