@@ -135,6 +135,17 @@ port-paths: $(FLOW_DIR)/$(PATHS_STAGE).odb
 
 .PHONY: port-paths
 
+# static drop of a stage at the typical corner with every cell at IR_ACTIVITY,
+# the macros at their budget: make ir-estimate IR_STAGE=3_place
+IR_STAGE ?= 3_place
+IR_ACTIVITY ?= 0.2
+ir-estimate: $(FLOW_DIR)/$(IR_STAGE).odb
+	IR_STAGE=$(IR_STAGE) IR_ACTIVITY=$(IR_ACTIVITY) $(PIN) $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/ir.tcl \
+	  > $(LOGS)/$(IR_STAGE)_ir.log 2>&1 || (tail -20 $(LOGS)/$(IR_STAGE)_ir.log; exit 1)
+	head -3 $(REPORTS)/$(IR_STAGE).ir.rpt
+
+.PHONY: ir-estimate
+
 pictures: $(addprefix $(REPORTS)/,1_floorplan.png 2_pdn.png 3_place.png 3_place_units.png 6_final.png)
 
 # hand-off views for the chip, from the final database: the parasitics as
@@ -243,7 +254,9 @@ FORCE:
 # floorplan and scan targets; then the frozen DEF against release 1.0, and
 # ECO 1 on the routed database: its stage, its violations and slack, the
 # patched copy's bench, mutants and coverage, and its netlist against the
-# patched RTL
+# patched RTL; then speed grade 1150 through detailed routing: its violations
+# and slack, its early constraint check, its bench at 0.868 ns, its outline and
+# pins against release 1.0, and its netlist against its RTL
 test:
 	signoff run signoff/vsf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 	$(MAKE) final
@@ -257,6 +270,11 @@ test:
 	python3 tests/ci/flow_check.py --summary $(ECO_FLOW)/reports/7_eco.summary.rpt --drc $(ECO_FLOW)/reports/7_eco.drc.rpt
 	signoff run signoff/vsf_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco1-function
 	$(MAKE) eco1-equiv
+	$(MAKE) g1150-gds
+	python3 tests/ci/flow_check.py --name vsf_1150 --summary $(G_FLOW)/reports/6_final.summary.rpt --drc $(G_FLOW)/reports/5_2_droute.drc.rpt
+	signoff run signoff/vsf_1150.toml --early $(G_FLOW)/3_place.def --out $(BUILD)/signoff/ci-1150-early
+	signoff run signoff/vsf_1150.toml --only lock,design,bench,frozen --out $(BUILD)/signoff/ci-1150-function
+	$(MAKE) g1150-equiv-final
 
 # every level from a clean checkout to GDS, the own checks and the sign-off,
 # for the frozen design, ECO 1 and speed grade 1150; every check runs, and the
@@ -469,7 +487,7 @@ G_FLOW = $(G_DIR)/flow
 G_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade1150/*.patch))
 G_SOURCES = $(ECO_SOURCES) $(sort $(wildcard flow/*))
 G_PERIOD_NS = 0.868
-G_MAKE = $(MAKE) --no-print-directory -C $(G_SRC) SIM_PERIOD_NS=$(G_PERIOD_NS) $(G_SYNTH_FLAGS)
+G_MAKE = PIN_DEF=$(abspath $(FLOW_DIR)/6_final.def) $(MAKE) --no-print-directory -C $(G_SRC) SIM_PERIOD_NS=$(G_PERIOD_NS) $(G_SYNTH_FLAGS)
 
 $(eval $(call key_rule,g1150_src,$(G_SOURCES) $(G_PATCHES)))
 
@@ -495,7 +513,7 @@ g1150: g1150-gds g1150-pictures
 # targets, the scan shift, the final netlist proved equal to the grade's RTL,
 # the four-state and start-state runs at the grade's period, and its views
 G_OWN_CHECKS = g1150-targets g1150-scan-shift g1150-equiv-final g1150-sim-x g1150-sim-starts g1150-handoff-check
-G_CHECKS = targets scan-shift equiv-final sim sim-x sim-starts handoff handoff-check
+G_CHECKS = targets scan-shift equiv-final sim sim-x sim-starts handoff handoff-check port-paths ir-estimate
 
 $(addprefix g1150-,$(filter-out $(G_STAGES),$(G_CHECKS))): g1150-%: g1150-gds
 	$(G_MAKE) $*

@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--summary", required=True)
 parser.add_argument("--drc", required=True)
 parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--name", default="vsf")
 args = parser.parse_args()
 
 pending = set()
@@ -36,13 +37,13 @@ if absent:
 failed = False
 for name in wanted:
     kind = "setup" if name.startswith("setup") else "hold"
-    listed = f"vsf:slack:{kind}/*" in pending or "vsf:slack" in pending
+    listed = f"{args.name}:slack:{kind}/*" in pending or f"{args.name}:slack" in pending
     verdict = "PASS" if figures[name] >= 0 else ("OPEN" if listed else "FAIL")
     failed |= verdict == "FAIL"
     print(f"{name} {figures[name]:.1f} {verdict}")
 
 markers = sum(1 for line in drc.read_text().splitlines() if line.startswith("violation type:"))
-listed = "vsf:routing" in pending
+listed = f"{args.name}:routing" in pending
 verdict = "PASS" if markers == 0 else ("OPEN" if listed else "FAIL")
 failed |= verdict == "FAIL"
 print(f"router_violations {markers} {verdict}")
