@@ -35,8 +35,8 @@ eco1-1,7_eco,ECO 1 on 6_final,met,0.0,met,0,0,20229,ECO 1 patch and stage: 8 reg
 eco1-3,7_eco,ECO 1 on 6_final,met,0.0,met,0,0,20229,first whole sign-off of ECO 1 from a clean clone of 84a7f8b: SIGNOFF FAIL on the router tool item alone; no pending row named vsf_eco1; 28 passed; every own check passed
 eco1-4,7_eco,ECO 1 on 6_final,met,0.0,met,0,0,20229,whole sign-off of ECO 1 on the build of eco1-3 at 8840e38: SIGNOFF OPEN with the router tool item alone; 28 passed; 20 cells added; 61 nets rerouted
 release-2,7_eco,ECO 1 on 6_final,met,0.0,met,0,0,20229,release run of 9147f73 (release 1.1): SIGNOFF FAIL on the router rules tool item alone; 29 passed; record 34 of 34
-1150-1,6_final,grade 1150 at 0.868 ns,27.2,0.0,8.8,0,0,97109,first layout of the grade: sign-off slack power ir pass; VSS 2.998%; frozen fails on 722 moved pins
+1150-1,6_final,grade 1150 at 0.868 ns,27.2,0.0,8.8,0,0,,first layout of the grade: sign-off slack power ir pass; VSS 2.998%; frozen fails on 722 moved pins
 1150-2,5_1_groute,grade 1150 derate 0.06,19.5,,,,,,derate at synthesis: 85806 cells; global route overflow on 3 edges; not used
-1150-3,6_final,grade 1150 M6 0.640,-9.5,,8.6,0,0,99672,M6 straps 0.640 um: VSS 2.92%; setup fails on m_spl_tready by 9.5 ps at SS
-1150-4,6_final,grade 1150 pins of 1.0,1.6,0.0,9.7,0,0,98267,pins from the 1.0 DEF: frozen passes; VSS 3.0037% fails; m_spl_tready +1.6 ps
-1150-5,6_final,grade 1150 pins of 1.0 and M6 0.640,26.9,0.0,9.9,0,0,97605,frozen slack electrical power ir pass: VDD 2.50% VSS 2.83% 122.9 mW; whole sign-off not run
+1150-3,6_final,grade 1150 M6 0.640,-9.5,,8.6,0,0,,M6 straps 0.640 um: VSS 2.92%; setup fails on m_spl_tready by 9.5 ps at SS
+1150-4,6_final,grade 1150 pins of 1.0,1.6,0.0,9.7,0,0,20426,pins from the 1.0 DEF: frozen passes; VSS 3.0037% fails; m_spl_tready +1.6 ps
+1150-5,6_final,grade 1150 pins of 1.0 and M6 0.640,26.9,0.0,9.9,0,0,20304,frozen slack electrical power ir pass: VDD 2.50% VSS 2.83% 122.9 mW; whole sign-off not run

@@ -5,7 +5,7 @@ patience = 3
 [files]
 synth = "build/eco1/synth/vsf.v"
 def = "build/eco1/flow/7_eco.def"
-gds = ["build/platform/gds/asap7sc7p5t_28_L_220121a.gds", "build/platform/gds/asap7sc7p5t_28_SL_220121a.gds"]
+gds = "build/eco1/flow/7_eco.gds"
 
 [[mode]]
 name = "func"
