@@ -117,7 +117,7 @@ The scale 0x0014 (about 12.8 cm voxels) gives the model only 1.22 points per vox
 Runs
 ----
 
-Sign-off runs each entry of ``tests/cases/bench_runs.txt`` once, with ``+period_ns`` appended. ``make sim`` runs them all, and ``make sim-NAME`` runs one.
+Sign-off runs each entry of ``tests/cases/bench_runs.txt`` once, with ``+period_ns`` appended. ``make sim`` runs them all, and ``make sim-NAME`` runs one. Speed grade 1150 runs the bench of ECO 1 at 0.868 ns (``make g1150-sim``, and sign-off's bench check on ``signoff/vsf_1150.toml``). Every run passes there, each log prints ``clk period 0.868 ns``, and the workload reaches 3.441 points a cycle, the same cycle count as at 0.952 ns because the bench counts in cycles.
 
 .. list-table::
    :header-rows: 1
