@@ -106,12 +106,12 @@ The plan was reviewed against the requirements before design work began. Each fi
      - At 0.868 ns three port paths lose the 84 ps by which the period shrinks, and port registers at the pin edges do not reach them: ``s_pts_tvalid`` into the frame control and counters, ``m_spl_tvalid`` from the core reset synchronizer, and ``m_spl_tready`` into the spill read gates, which shares its logic with the worst hold path at FF into the spill macros' ``ren_in``.
      - serious
      - The grade keeps the pins of release 1.0, and the paths are read by name at every stage (``make port-paths``). An RTL patch only if the layout cannot close them. None was needed: the three paths met at SS and FF in the grade's layout, ``m_spl_tready`` the tightest, with its hold delay still shared with the ``ren_in`` branch.
-     - runs 1150-4 and 1150-5, and the grade's whole sign-off
+     - runs 1150-4 and 1150-5, and the grade's whole sign-off (run 1150-6: slack and clocks pass, +26.9 ps at SS)
    * - DR-20
      - Power grows to about 123 mW at 1.15 GHz, and static drop to about 3%, before any extra SLVT. The M7 straps are at their widest, and their pitch is tied to the feed points.
      - serious
      - An SLVT budget of 12% of cells, checked at every stage, with the share in the northeast reported. M6 straps at 0.640 um, the widest that the deck allows, 29.8% of M6 tracks. Wider M5 straps overflowed global routing. The drop is estimated at placement and judged by sign-off.
-     - runs 1150-1, 1150-3, 1150-4 and 1150-5, and the grade's whole sign-off
+     - runs 1150-1, 1150-3, 1150-4 and 1150-5, and the grade's whole sign-off (run 1150-6: drop 2.50% and 2.83%, 122.9 mW)
    * - DR-21
      - The bench cannot run at 0.869 ns, because half of it is 434.5 ps and the bench's time step is 1 ps.
      - minor

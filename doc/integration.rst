@@ -40,7 +40,13 @@ Releases
 
 Release 1.0 is the frozen design, and its views come from the final database of the frozen flow (``build/flow/6_final``). Release 1.1 is ECO 1 on that database: ``make eco1-handoff`` writes its views to ``build/eco1/handoff`` from the ECO database (``build/eco1/flow/7_eco``) by the same rules, and ``make eco1-handoff-check`` checks them. Nothing changes for the chip at the ports. The pins, their order and shapes, the outline, the clock tree, the scan chains and the placement of every cell of 1.0 are those of 1.0, and the supply straps and feed points are unchanged. ECO 1 changes only what a point with all return flags zero does (Interface specification, Voxelization), with 20 cells in the four voxelizer lanes. Every value of the 1.1 Liberty views lies within 0.1 ps of the 1.0 view of its corner, and the area grows by 1.75 um², so a top that met timing with 1.0 takes 1.1 in its place (run eco1-1).
 
-Speed grade 1150, which is to be release 1.2, runs ``clk`` at 0.868 ns (1.152 GHz) with the same ports, pins, pin order, outline and feed points as release 1.0 (sign-off's frozen check, run 1150-5), so it can take the place of 1.1 on the chip. What the chip sees differently is the clock period, the Liberty timing of a new layout, and the power and drop: 122.9 mW at TT on the workload against 114.8 mW, and a drop from the feed points of 2.50% on VDD and 2.83% on VSS, which leaves 0.50% and 0.17% of the 3% to the chip's grid. Its views are to come from ``build/g1150/flow/6_final`` by ``make g1150-handoff`` into ``build/g1150/handoff``; they were not written or checked yet, and the clock insertion delay and skew of the grade were not measured, so the tables below are those of 1.0 and 1.1.
+Speed grade 1150, release 1.2, runs ``clk`` at 0.868 ns (1.152 GHz) with the same ports, pins, pin order, outline and feed points as release 1.0 (sign-off's frozen check, run 1150-6), so it can take the place of 1.1 on the chip. What the chip sees differently:
+
+* The clock: ``clk`` at 0.868 ns, with the port budgets outside the block of 380, 380 and 520 ps unchanged, so a port path inside the block has 488 ps of the cycle where it had 572 in 1.1. ``pclk`` and the shift mode are unchanged.
+* The Liberty timing: every cell is placed anew, so each corner's view differs from that of 1.1 and a top must be timed again with it. The clock tree is shorter: ``clk`` arrives at the registers 289.1 to 307.3 ps after the pin at SS (insertion 321.9 ps with the macros, skew 18.2 ps) and 179.3 to 198.1 ps at FF, against 367.2 ps of insertion in 1.1. The port budgets count from the mean register arrival, 297.9 ps at SS. ``pclk`` arrives 99.4 to 105.6 ps after its pin at SS (run 1150-6, ``make g1150-targets``).
+* The power and drop: 122.9 mW at TT on the workload at 0.868 ns against 114.8 mW at 0.952 ns, about 176 mA on each rail, and a drop from the feed points of 2.50% on VDD and 2.83% on VSS, which leaves 0.50% and 0.17% of the 3% to the chip's grid (run 1150-6).
+
+Its views come from ``build/g1150/flow/6_final`` by ``make g1150-handoff`` into ``build/g1150/handoff``, and ``make g1150-handoff-check`` checks them with the top clocked at 0.868 ns: each corner's Liberty view reads back within 1.9 ps of the block (run 1150-6). The tables below give 1.0 and 1.1; the grade's figures are those above.
 
 Clocks
 ------
