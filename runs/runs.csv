@@ -41,3 +41,4 @@ release-2,7_eco,ECO 1 on 6_final,met,0.0,met,0,0,20229,release run of 9147f73 (r
 1150-4,6_final,grade 1150 pins of 1.0,1.6,0.0,9.7,0,0,20426,pins from the 1.0 DEF: frozen passes; VSS 3.0037% fails; m_spl_tready +1.6 ps
 1150-5,6_final,grade 1150 pins of 1.0 and M6 0.640,26.9,0.0,9.9,0,0,20304,frozen slack electrical power ir pass: VDD 2.50% VSS 2.83% 122.9 mW; whole sign-off not run
 1150-6,6_final,grade 1150 pins of 1.0 and M6 0.640,26.9,0.0,9.9,0,0,20304,whole sign-off of the grade on the build of c9db937: SIGNOFF FAIL on the router rules tool item alone (no vsf_1150 row yet); 28 passed; every own check passed; handoff-check after the top clock fix
+1150-7,5_1_groute,grade 1150 range check bounded at synthesis,14.7,0.0,8.0,,,,trial: set_max_delay 760 on low_part to in_range at synthesis only; range check +26.3 ps (MAJx2 ripple) against +25.0 ps; SLVT in the northeast 9.5%; not used
