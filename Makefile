@@ -271,6 +271,7 @@ test:
 	signoff run signoff/vsf_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco1-function
 	$(MAKE) eco1-equiv
 	$(MAKE) g1150-gds
+	$(MAKE) g1150-check
 	python3 tests/ci/flow_check.py --name vsf_1150 --summary $(G_FLOW)/reports/6_final.summary.rpt --drc $(G_FLOW)/reports/5_2_droute.drc.rpt
 	signoff run signoff/vsf_1150.toml --early $(G_FLOW)/3_place.def --out $(BUILD)/signoff/ci-1150-early
 	signoff run signoff/vsf_1150.toml --only lock,design,bench,frozen --out $(BUILD)/signoff/ci-1150-function
@@ -312,9 +313,11 @@ signoff:
 	echo "signoff: the three designs passed their own checks, and sign-off did not fail"
 
 # a released database's final DEF is byte for byte that of its release:
-# 1.0's 6_final.def, and ECO 1's 7_eco.def of release 1.1
+# 1.0's 6_final.def, ECO 1's 7_eco.def of release 1.1, and the grade's
+# 6_final.def of release 1.2
 FROZEN_DEF_SHA256 = eco/frozen_def.sha256
 ECO1_DEF_SHA256 = eco/eco1_def.sha256
+G1150_DEF_SHA256 = grade1150/def.sha256
 
 define def_check
 	@expected=$$(awk '{print $$1}' $(2)); \
@@ -326,7 +329,7 @@ endef
 frozen-check: $(FLOW_DIR)/6_final.def
 	$(call def_check,$(FLOW_DIR)/6_final.def,$(FROZEN_DEF_SHA256),1.0)
 
-.PHONY: test signoff signoff-frozen signoff-eco1 signoff-1150 frozen-check eco1-check
+.PHONY: test signoff signoff-frozen signoff-eco1 signoff-1150 frozen-check eco1-check g1150-check
 
 # short excerpts of a whole sign-off run for its run record, committed:
 # make excerpts EXCERPT_NAME=signoff-N
@@ -512,8 +515,12 @@ g1150: g1150-gds g1150-pictures
 # the grade's own checks, run in the copy on the grade's database: the layout
 # targets, the scan shift, the final netlist proved equal to the grade's RTL,
 # the four-state and start-state runs at the grade's period, and its views
-G_OWN_CHECKS = g1150-targets g1150-scan-shift g1150-equiv-final g1150-sim-x g1150-sim-starts g1150-handoff-check
+G_OWN_CHECKS = g1150-check g1150-targets g1150-scan-shift g1150-equiv-final g1150-sim-x g1150-sim-starts g1150-handoff-check
 G_CHECKS = targets scan-shift equiv-final sim sim-x sim-starts handoff handoff-check port-paths ir-estimate
+
+# the grade's final DEF is byte for byte that of release 1.2
+g1150-check: g1150-gds
+	$(call def_check,$(G_FLOW)/6_final.def,$(G1150_DEF_SHA256),1.2)
 
 $(addprefix g1150-,$(filter-out $(G_STAGES),$(G_CHECKS))): g1150-%: g1150-gds
 	$(G_MAKE) $*
