@@ -43,3 +43,4 @@ release-2,7_eco,ECO 1 on 6_final,met,0.0,met,0,0,20229,release run of 9147f73 (r
 1150-6,6_final,grade 1150 pins of 1.0 and M6 0.640,26.9,0.0,9.9,0,0,20304,whole sign-off of the grade on the build of c9db937: SIGNOFF FAIL on the router rules tool item alone (no vsf_1150 row yet); 28 passed; every own check passed; handoff-check after the top clock fix
 1150-7,5_1_groute,grade 1150 range check bounded at synthesis,14.7,0.0,8.0,,,,trial: set_max_delay 760 on low_part to in_range at synthesis only; range check +26.3 ps (MAJx2 ripple) against +25.0 ps; SLVT in the northeast 9.5%; not used
 release-3,6_final,grade 1150 pins of 1.0 and M6 0.640,26.9,0.0,9.9,0,0,20304,release run of 2fda5f9 (release 1.2): SIGNOFF FAIL on the router rules tool item alone; 29 passed; record 34 of 34; a first attempt ran out of memory beside another sign-off
+signoff-6,6_final,1.0 ECO 1 and grade 1150,26.9,0.0,9.9,0,0,,make signoff at 2fda5f9 from a clean clone in 12423 s: SIGNOFF OPEN for vsf vsf_eco1 vsf_1150 with the router tool item alone; every own check passed
