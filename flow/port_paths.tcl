@@ -20,6 +20,7 @@ set groups [dict create \
   m_spl_tvalid [list -to [get_ports m_spl_tvalid]] \
   m_spl_tready [list -from [get_ports m_spl_tready]] \
   spill_ren_in [list -to [get_pins {u_spill.u_ram_*.u_macro/ren_in}]] \
+  spill_gate_enable [list -to [get_pins u_spill.u_gate_out.u_icg/ENA]] \
   window_insert [list -to [get_pins -filter "direction == input" {u_window.g_group*/D}]]]
 
 set summary [open $reports/$stage.port_paths.rpt w]
