@@ -19,7 +19,10 @@ TARGETS_RTL ?= $(wildcard rtl/*.sv)
 TARGETS_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
-TARGET_CHECKS = clock slvt straps gds floorplan scan
+# a layout with spare clusters (release 1.3) has its spare check too
+TARGETS_SPARES = $(if $(wildcard flow/spares.tcl),spares)
+TARGETS_SPARE_LIST ?=
+TARGET_CHECKS = clock slvt straps gds floorplan scan $(TARGETS_SPARES)
 
 # each check keeps its log, and make stops on a FAIL or on an input it can't read
 define target_log
@@ -64,6 +67,21 @@ targets-scan:
 	$(call target_log,scan_routed,$(TARGETS_PYTHON) tests/targets/scan_chains.py --def $(TARGETS_ROUTED_DEF) \
 	  --chains $(TARGETS_CHAINS) --rtl $(TARGETS_RTL) $(TARGETS_LEFS))
 
+# spares by kind, tied and open, chained, within reach of every function
+# cell, and the spares' area beside the starting utilization; with a
+# hand-off list, the list against the layout
+targets-spares:
+	$(call target_log,spares,$(TARGETS_PYTHON) tests/targets/spare_cells.py --def $(TARGETS_ROUTED_DEF) \
+	  --spares-report $(FLOW_DIR)/reports/spares.rpt --floorplan-report $(FLOW_DIR)/reports/floorplan.rpt \
+	  $(if $(TARGETS_SPARE_LIST),--list $(TARGETS_SPARE_LIST)) $(TARGETS_LEFS))
+
+# the spare check fails on one bad input of each kind: make targets-spares-bad
+# TARGETS_SPARE_LIST=LIST, with the hand-off list of the good layout
+targets-spares-bad:
+	$(call target_log,spares_bad,$(TARGETS_PYTHON) tests/targets/spare_cells_bad.py --def $(TARGETS_ROUTED_DEF) \
+	  --spares-report $(FLOW_DIR)/reports/spares.rpt --floorplan-report $(FLOW_DIR)/reports/floorplan.rpt \
+	  --list $(TARGETS_SPARE_LIST) --work $(TARGETS_DIR)/spares_bad $(TARGETS_LEFS))
+
 # every check runs, and the first failure is reported at the end
 targets:
 	@failed=""; \
@@ -77,9 +95,9 @@ targets:
 # floorplan and scan targets up to detailed routing, without the final views
 targets-ci:
 	@failed=""; \
-	for check in floorplan scan; do \
+	for check in floorplan scan $(TARGETS_SPARES); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) targets-$$check TARGETS_ROUTED_DEF=$(FLOW_DIR)/5_2_droute.def || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "targets failed:$$failed"; exit 1; fi
 
-.PHONY: targets targets-ci $(addprefix targets-,$(TARGET_CHECKS))
+.PHONY: targets targets-ci targets-spares targets-spares-bad $(addprefix targets-,$(TARGET_CHECKS))
