@@ -45,7 +45,7 @@ COMMON_INPUTS = flow/settings.tcl $(wildcard constraints/*.sdc)
 $(eval $(call key_rule,platform,$(PLATFORM_INPUTS)))
 $(eval $(call key_rule,floorplan,$(NETLIST) $(COMMON_INPUTS) flow/floorplan.tcl $(wildcard flow/scan_swap.tcl) $(KEYS)/platform))
 $(eval $(call key_rule,pdn,$(COMMON_INPUTS) flow/pdn.tcl $(KEYS)/floorplan))
-$(eval $(call key_rule,place,$(COMMON_INPUTS) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(KEYS)/pdn))
+$(eval $(call key_rule,place,$(COMMON_INPUTS) flow/place.tcl $(wildcard flow/ready_split.tcl flow/spares.tcl flow/scan_stitch.tcl) $(KEYS)/pdn))
 $(eval $(call key_rule,cts,$(COMMON_INPUTS) flow/cts.tcl $(KEYS)/place))
 $(eval $(call key_rule,groute,$(COMMON_INPUTS) flow/groute.tcl $(KEYS)/cts))
 $(eval $(call key_rule,droute,$(COMMON_INPUTS) flow/droute.tcl $(KEYS)/groute))
@@ -193,7 +193,15 @@ $(VIEWS_DIR)/vsf.v: $(FINAL_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-VIEWS = $(addprefix $(VIEWS_DIR)/,vsf.gds vsf.v vsf.spef vsf.lef $(VIEW_CORNERS:%=vsf_%.lib) $(VIEW_MODES:%=vsf_%.sdc))
+# a layout with spare clusters (release 1.3) hands off the list of its spares
+SPARE_LIST_SCRIPT = $(wildcard flow/spare_list.py)
+SPARE_LIST = $(if $(SPARE_LIST_SCRIPT),$(VIEWS_DIR)/vsf_spares.txt)
+
+$(VIEWS_DIR)/vsf_spares.txt: $(VIEW_RESULTS)/$(VIEW_STAGE).def $(SPARE_LIST_SCRIPT) | $(PLATFORM_DIR)/.done
+	@mkdir -p $(VIEWS_DIR)
+	$(TARGETS_PYTHON) flow/spare_list.py --def $< $(TARGETS_LEFS) --out $@
+
+VIEWS = $(addprefix $(VIEWS_DIR)/,vsf.gds vsf.v vsf.spef vsf.lef $(VIEW_CORNERS:%=vsf_%.lib) $(VIEW_MODES:%=vsf_%.sdc)) $(SPARE_LIST)
 
 handoff: $(VIEWS)
 	ls -l $(VIEWS_DIR)
@@ -239,6 +247,8 @@ handoff-check: $(VIEWS) $(HANDOFF_FIGURES)
 	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --kit-libraries $(PLATFORM_DIR)/lib/NLDM || failed="$$failed views"; \
 	$(TARGETS_PYTHON) tests/handoff/compare_timing.py --dir $(HANDOFF_CHECK_DIR) \
 	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) || failed="$$failed timing"; \
+	$(if $(SPARE_LIST),$(MAKE) --no-print-directory targets-spares TARGETS_ROUTED_DEF=$(VIEW_RESULTS)/$(VIEW_STAGE).def \
+	  TARGETS_SPARE_LIST=$(SPARE_LIST) TARGETS_DIR=$(HANDOFF_CHECK_DIR) || failed="$$failed spares";) \
 	if [ -n "$$failed" ]; then echo "handoff-check failed:$$failed"; exit 1; fi; \
 	echo "handoff-check: every check passed"
 
@@ -251,35 +261,58 @@ FORCE:
 
 # continuous integration: bench, mutants and coverage, the flow at full size, its
 # violations and slack, equivalence, the early constraint check, and the
-# floorplan and scan targets; then the frozen DEF against release 1.0, and
-# ECO 1 on the routed database: its stage, its violations and slack, the
+# floorplan and scan targets; then the frozen DEF against release 1.0. Then,
+# side by side on pinned CPU sets, since each needs only the 1.0 database:
+# ECO 1 on the routed database (its stage, its violations and slack, the
 # patched copy's bench, mutants and coverage, and its netlist against the
-# patched RTL; then speed grade 1150 through detailed routing: its violations
-# and slack, its early constraint check, its bench at 0.868 ns, its outline and
-# pins against release 1.0, and its netlist against its RTL
+# patched RTL); speed grade 1150 through detailed routing (its violations and
+# slack, its early constraint check, its bench at 0.868 ns, its outline and
+# pins against release 1.0, and its netlist against its RTL); and the base
+# with spares of release 1.3 the same way, with its spare and scan targets.
+# Each keeps eight threads, so that its layout is the one that make builds.
+CI_ECO1_CPUS ?= 0-3
+CI_1150_CPUS ?= 4-8
+CI_SPARES_CPUS ?= 9-14
+
 test:
-	signoff run signoff/vsf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
+	$(PIN) signoff run signoff/vsf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 	$(MAKE) final
 	python3 tests/ci/flow_check.py --summary $(FLOW_DIR)/reports/6_final.summary.rpt --drc $(FLOW_DIR)/reports/5_2_droute.drc.rpt
 	$(MAKE) equiv-final
-	signoff run signoff/vsf.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci-early
+	$(PIN) signoff run signoff/vsf.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) targets-ci
 	$(MAKE) frozen-check
-	$(MAKE) eco1
+	$(MAKE) -j3 --output-sync=recurse test-eco1 test-1150 test-spares
+
+test-eco1:
+	$(MAKE) eco1 CPUS=$(CI_ECO1_CPUS)
 	$(MAKE) eco1-check
 	python3 tests/ci/flow_check.py --summary $(ECO_FLOW)/reports/7_eco.summary.rpt --drc $(ECO_FLOW)/reports/7_eco.drc.rpt
-	signoff run signoff/vsf_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco1-function
-	$(MAKE) eco1-equiv
-	$(MAKE) g1150-gds
+	taskset -c $(CI_ECO1_CPUS) signoff run signoff/vsf_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco1-function
+	$(MAKE) eco1-equiv CPUS=$(CI_ECO1_CPUS)
+
+test-1150:
+	$(MAKE) g1150-gds CPUS=$(CI_1150_CPUS)
 	$(MAKE) g1150-check
 	python3 tests/ci/flow_check.py --name vsf_1150 --summary $(G_FLOW)/reports/6_final.summary.rpt --drc $(G_FLOW)/reports/5_2_droute.drc.rpt
-	signoff run signoff/vsf_1150.toml --early $(G_FLOW)/3_place.def --out $(BUILD)/signoff/ci-1150-early
-	signoff run signoff/vsf_1150.toml --only lock,design,bench,frozen --out $(BUILD)/signoff/ci-1150-function
-	$(MAKE) g1150-equiv-final
+	taskset -c $(CI_1150_CPUS) signoff run signoff/vsf_1150.toml --early $(G_FLOW)/3_place.def --out $(BUILD)/signoff/ci-1150-early
+	taskset -c $(CI_1150_CPUS) signoff run signoff/vsf_1150.toml --only lock,design,bench,frozen --out $(BUILD)/signoff/ci-1150-function
+	$(MAKE) g1150-equiv-final CPUS=$(CI_1150_CPUS)
+
+test-spares:
+	$(MAKE) spares-gds CPUS=$(CI_SPARES_CPUS)
+	$(MAKE) spares-check
+	python3 tests/ci/flow_check.py --name vsf_1150_spares --summary $(S_FLOW)/reports/6_final.summary.rpt --drc $(S_FLOW)/reports/5_2_droute.drc.rpt
+	$(S_MAKE) targets-ci
+	taskset -c $(CI_SPARES_CPUS) signoff run signoff/vsf_1150_spares.toml --early $(S_FLOW)/3_place.def --out $(BUILD)/signoff/ci-spares-early
+	taskset -c $(CI_SPARES_CPUS) signoff run signoff/vsf_1150_spares.toml --only lock,design,bench,frozen --out $(BUILD)/signoff/ci-spares-function
+	$(MAKE) spares-equiv-final CPUS=$(CI_SPARES_CPUS)
+
+.PHONY: test-eco1 test-1150 test-spares
 
 # every level from a clean checkout to GDS, the own checks and the sign-off,
-# for the frozen design, ECO 1 and speed grade 1150; every check runs, and the
-# failures are listed at the end
+# for the frozen design, ECO 1, speed grade 1150 and the base with spares of
+# release 1.3; every check runs, and the failures are listed at the end
 OWN_CHECKS = frozen-check targets scan-shift equiv-final sim-x sim-starts handoff-check
 ECO_OWN_CHECKS = eco1-check eco1-targets eco1-scan-shift eco1-equiv eco1-sim-x eco1-sim-starts eco1-handoff-check
 SIGNOFF_FLAGS ?=
@@ -304,13 +337,17 @@ signoff-eco1: eco1 eco1-handoff
 signoff-1150: g1150 g1150-handoff
 	$(call signoff_run,vsf_1150,$(G_OWN_CHECKS))
 
+signoff-spares: spares spares-handoff
+	$(call signoff_run,vsf_1150_spares,$(S_OWN_CHECKS))
+
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-frozen || failed="$$failed frozen"; \
 	$(MAKE) --no-print-directory signoff-eco1 || failed="$$failed eco1"; \
 	$(MAKE) --no-print-directory signoff-1150 || failed="$$failed 1150"; \
+	$(MAKE) --no-print-directory signoff-spares || failed="$$failed spares"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the three designs passed their own checks, and sign-off did not fail"
+	echo "signoff: the four designs passed their own checks, and sign-off did not fail"
 
 # a released database's final DEF is byte for byte that of its release:
 # 1.0's 6_final.def, ECO 1's 7_eco.def of release 1.1, and the grade's
@@ -318,6 +355,7 @@ signoff:
 FROZEN_DEF_SHA256 = eco/frozen_def.sha256
 ECO1_DEF_SHA256 = eco/eco1_def.sha256
 G1150_DEF_SHA256 = grade1150/def.sha256
+SPARES_DEF_SHA256 = spares/def.sha256
 
 define def_check
 	@expected=$$(awk '{print $$1}' $(2)); \
@@ -329,7 +367,7 @@ endef
 frozen-check: $(FLOW_DIR)/6_final.def
 	$(call def_check,$(FLOW_DIR)/6_final.def,$(FROZEN_DEF_SHA256),1.0)
 
-.PHONY: test signoff signoff-frozen signoff-eco1 signoff-1150 frozen-check eco1-check g1150-check
+.PHONY: test signoff signoff-frozen signoff-eco1 signoff-1150 signoff-spares frozen-check eco1-check g1150-check spares-check
 
 # short excerpts of a whole sign-off run for its run record, committed:
 # make excerpts EXCERPT_NAME=signoff-N
@@ -526,3 +564,50 @@ $(addprefix g1150-,$(filter-out $(G_STAGES),$(G_CHECKS))): g1150-%: g1150-gds
 	$(G_MAKE) $*
 
 .PHONY: g1150-src g1150 $(addprefix g1150-,$(G_STAGES) $(G_CHECKS))
+
+# Release 1.3: the grade's layout placed anew with spare clusters, the base of
+# later metal-only changes. The grade's sources are copied to S_SRC with
+# eco/*.patch, grade1150/*.patch and spares/*.patch applied and the spare
+# scripts added to its flow, and the copy builds into S_DIR through its own
+# build link, so that no file of releases 1.0 to 1.2 changes.
+S_DIR = $(BUILD)/spares
+S_SRC = $(S_DIR)/src
+S_FLOW = $(S_DIR)/flow
+S_PATCHES = $(G_PATCHES) $(sort $(wildcard spares/*.patch))
+S_SCRIPTS = spares/ready_split.tcl spares/spares.tcl spares/spare_list.py
+S_MAKE = PIN_DEF=$(abspath $(FLOW_DIR)/6_final.def) $(MAKE) --no-print-directory -C $(S_SRC) SIM_PERIOD_NS=$(G_PERIOD_NS)
+
+$(eval $(call key_rule,spares_src,$(G_SOURCES) $(S_PATCHES) $(S_SCRIPTS)))
+
+$(S_SRC)/.done: $(KEYS)/spares_src
+	rm -rf $(S_SRC)
+	mkdir -p $(S_SRC)
+	cp --parents $(G_SOURCES) $(S_SRC)
+	ln -s .. $(S_SRC)/build
+	for patch in $(S_PATCHES); do patch -p1 -s -d $(S_SRC) < $$patch || exit 1; done
+	cp $(S_SCRIPTS) $(S_SRC)/flow/
+	touch $@
+
+spares-src: $(S_SRC)/.done
+
+$(addprefix spares-,$(G_STAGES)): spares-%: $(S_SRC)/.done
+	$(S_MAKE) $*
+
+spares: spares-gds spares-pictures
+
+.PHONY: spares-src spares $(addprefix spares-,$(G_STAGES))
+
+# the base's own checks, run in the copy on the base's database: the layout
+# targets with the spare check, the scan shift, the final netlist proved
+# equal to the RTL, the four-state and start-state runs at the grade's
+# period, and its views with the list of spares
+S_OWN_CHECKS = spares-check spares-targets spares-scan-shift spares-equiv-final spares-sim-x spares-sim-starts spares-handoff-check
+
+# the base's final DEF is byte for byte that of release 1.3
+spares-check: spares-gds
+	$(call def_check,$(S_FLOW)/6_final.def,$(SPARES_DEF_SHA256),1.3)
+
+$(addprefix spares-,$(filter-out $(G_STAGES),$(G_CHECKS))): spares-%: spares-gds
+	$(S_MAKE) $*
+
+.PHONY: $(addprefix spares-,$(G_CHECKS))
