@@ -269,7 +269,8 @@ FORCE:
 # slack, its early constraint check, its bench at 0.868 ns, its outline and
 # pins against release 1.0, and its netlist against its RTL); and the base
 # with spares of release 1.3 the same way, with its spare and scan targets.
-# Each keeps eight threads, so that its layout is the one that make builds.
+# Each keeps eight threads, so that its layout is the one that make builds,
+# and runs its own steps one at a time.
 CI_ECO1_CPUS ?= 0-3
 CI_1150_CPUS ?= 4-8
 CI_SPARES_CPUS ?= 9-14
@@ -285,28 +286,28 @@ test:
 	$(MAKE) -j3 --output-sync=recurse test-eco1 test-1150 test-spares
 
 test-eco1:
-	$(MAKE) eco1 CPUS=$(CI_ECO1_CPUS)
-	$(MAKE) eco1-check
+	$(MAKE) -j1 eco1 CPUS=$(CI_ECO1_CPUS)
+	$(MAKE) -j1 eco1-check
 	python3 tests/ci/flow_check.py --summary $(ECO_FLOW)/reports/7_eco.summary.rpt --drc $(ECO_FLOW)/reports/7_eco.drc.rpt
 	taskset -c $(CI_ECO1_CPUS) signoff run signoff/vsf_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco1-function
-	$(MAKE) eco1-equiv CPUS=$(CI_ECO1_CPUS)
+	$(MAKE) -j1 eco1-equiv CPUS=$(CI_ECO1_CPUS)
 
 test-1150:
-	$(MAKE) g1150-gds CPUS=$(CI_1150_CPUS)
-	$(MAKE) g1150-check
+	$(MAKE) -j1 g1150-gds CPUS=$(CI_1150_CPUS)
+	$(MAKE) -j1 g1150-check
 	python3 tests/ci/flow_check.py --name vsf_1150 --summary $(G_FLOW)/reports/6_final.summary.rpt --drc $(G_FLOW)/reports/5_2_droute.drc.rpt
 	taskset -c $(CI_1150_CPUS) signoff run signoff/vsf_1150.toml --early $(G_FLOW)/3_place.def --out $(BUILD)/signoff/ci-1150-early
 	taskset -c $(CI_1150_CPUS) signoff run signoff/vsf_1150.toml --only lock,design,bench,frozen --out $(BUILD)/signoff/ci-1150-function
-	$(MAKE) g1150-equiv-final CPUS=$(CI_1150_CPUS)
+	$(MAKE) -j1 g1150-equiv-final CPUS=$(CI_1150_CPUS)
 
 test-spares:
-	$(MAKE) spares-gds CPUS=$(CI_SPARES_CPUS)
-	$(MAKE) spares-check
+	$(MAKE) -j1 spares-gds CPUS=$(CI_SPARES_CPUS)
+	$(MAKE) -j1 spares-check
 	python3 tests/ci/flow_check.py --name vsf_1150_spares --summary $(S_FLOW)/reports/6_final.summary.rpt --drc $(S_FLOW)/reports/5_2_droute.drc.rpt
-	$(S_MAKE) targets-ci
+	$(S_MAKE) -j1 targets-ci
 	taskset -c $(CI_SPARES_CPUS) signoff run signoff/vsf_1150_spares.toml --early $(S_FLOW)/3_place.def --out $(BUILD)/signoff/ci-spares-early
 	taskset -c $(CI_SPARES_CPUS) signoff run signoff/vsf_1150_spares.toml --only lock,design,bench,frozen --out $(BUILD)/signoff/ci-spares-function
-	$(MAKE) spares-equiv-final CPUS=$(CI_SPARES_CPUS)
+	$(MAKE) -j1 spares-equiv-final CPUS=$(CI_SPARES_CPUS)
 
 .PHONY: test-eco1 test-1150 test-spares
 
@@ -380,6 +381,11 @@ excerpts:
 # the Floorplan document's placement picture, committed
 doc/placement_units.png: $(REPORTS)/3_place_units.png
 	cp $< $@
+
+# the Floorplan document's placement picture of release 1.3, with the spare
+# clusters in black, committed
+doc/placement_spares.png: spares-pictures
+	cp $(S_FLOW)/reports/3_place_units.png $@
 
 # the README's picture, committed: the final layout without the power grid
 doc/layout.png: $(FLOW_DIR)/6_final.def

@@ -19,6 +19,7 @@ UNITS = [
     ("spill", (r"u_spill\b",), 0xFABED4),
     ("APB registers and crossings", (r"u_apb_regs\b", r"u_config_cdc\b", r"u_frame_ctrl\b",
                                      r"u_core_reset\b", r"u_apb_reset\b"), 0x469990),
+    ("spare clusters (release 1.3)", (r"spare_\d+_",), 0x000000),
 ]
 OTHER = ("clock tree, repair and top", 0xA9A9A9)
 MACRO_COLOUR = 0x404040
