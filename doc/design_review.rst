@@ -117,6 +117,31 @@ The plan was reviewed against the requirements before design work began. Each fi
      - minor
      - The grade is signed off at 0.868 ns (1.152 GHz). The bench prints the period it runs at, and the power run of sign-off shows 0.868 ns.
      - sign-off bench and power of the grade; ``make g1150-sim``
+   * - DR-22
+     - Marking every spare dont_touch breaks the build. A dont_touch cell takes no new connection: a clocked spare flip-flop on the root net stops the tree builder when it moves the pin to a leaf, and the later global connect skips every marked cell, so about 900 cells keep open supply pins.
+     - serious
+     - The spare script connects the supplies and ties every input before it marks the gates, their tie cells and tie nets dont_touch, and stops if a supply pin of a spare gate is still open. The spare flip-flops are never marked.
+     - the base's flow through detailed routing in CI; sign-off grid (7 of 7) and LVS (7 of 7) in the base's whole sign-off (run spares-3)
+   * - DR-23
+     - A spare flip-flop outside the chains fails the project's scan check, which needs every scan flip-flop on exactly one chain, and a flip-flop that a fix later uses would be outside scan against the full-scan requirement.
+     - serious
+     - The spare flip-flops go in before the chains are stitched, with ``D`` on the tie net and ``SE`` on the scan enable net, are clocked by a leaf of the tree and chained by location, 8 to 20 on each core clock chain. Insertion delay and skew count them.
+     - the project's scan chain check (18,317 of 18,317 scan flip-flops on one chain), the spare check (102 of 102 spare flip-flops chained and on ``clk``) and the scan shift through nine chains on the base (runs spares-2 and spares-3)
+   * - DR-24
+     - The bank channels are out of reach: a channel is 33.6 um deep and closed at the core edge, so a register at its closed end is at least 33 um from a cluster at the mouth.
+     - serious
+     - Two clusters in each of the nine channels, at a quarter and three quarters of its depth. The lattice's pitch is 16 um rather than 20, and the far cells get clusters of their own, because the distance is measured to each kind (Floorplan, Spare cells).
+     - the spare check on the final DEF: 17.50 um at most to the nearest spare of each kind, 16.61 um to a cluster's centre (runs spares-2 and spares-3)
+   * - DR-25
+     - A fix built from the ``xp`` kinds on the flow's don't-use list misses 0.868 ns: ECO 1's lane patch built from them puts 144 ps between the old valid and ``out_clipped`` at SS.
+     - serious
+     - Every cluster has ``XOR2x1``, ``AND4x1`` and the other x1 and x2 kinds of the plan. ECO 1's lane patch maps to one cluster, with two gates after the old valid and one after the old clipped (Floorplan, Spare cells).
+     - the mapping in the Floorplan document; the mapped patch has not been laid out or timed, which the next metal-only change does
+   * - DR-26
+     - The planned utilization with spares (58.6%, or 58.74% with DR-24 and DR-25) falls outside the project's floorplan check of 58 +/- 0.5%.
+     - minor
+     - The spares are placed after the floorplan, so the function's starting utilization stays 58.33%, and the spare check reports the spares' area beside it: 175.5 um², 0.54% of the core.
+     - the project's floorplan check and the spare check on the base (runs spares-2 and spares-3)
 
 Second review
 -------------

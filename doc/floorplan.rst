@@ -229,3 +229,73 @@ Each stage reads the database of the stage before and writes its own, with a DEF
      - edits or repair on the routed database, incremental routing
 
 Timing is repaired with the slow (SS) and fast (FF) corners loaded together, on LVT and SLVT cells. Registers, latches and clock gates stay LVT. The stages report setup and hold at both corners, the SLVT share and the cell count in ``build/flow/reports``.
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 is speed grade 1150 placed anew with spare cells, the base on which later fixes are made in metal alone. Its flow is the grade's with two scripts added to placement and one change to the clock tree (``spares/flow.patch``), and it builds into ``build/spares``. The spare clusters are placed by ``spares/spares.tcl`` after global placement and before the scan chains are stitched and the cells legalized. The script finds the rows, the macros, the bank channels, the core clock net and the scan enable net by query, and writes each cluster to ``build/spares/flow/reports/spares.rpt``.
+
+Each cluster has these kinds, all LVT, in three abutting rows of about 2.3 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - kind
+     - count
+     - use and tie
+   * - ``INVx1``
+     - 2
+     - inverters; input on the cluster's tie net
+   * - ``NAND2x1``
+     - 2
+     - NAND, or OR of inverted inputs; inputs tied
+   * - ``NOR2x1``
+     - 2
+     - NOR, or AND of inverted inputs; inputs tied
+   * - ``AND2x2``
+     - 1
+     - AND with a stronger output; inputs tied
+   * - ``AND4x1``
+     - 1
+     - four-input AND, the half of an eight-input zero detect; inputs tied
+   * - ``OR2x2``
+     - 1
+     - OR; inputs tied
+   * - ``AO21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - AND-OR and OR-AND terms; inputs tied
+   * - ``XOR2x1``
+     - 1
+     - compare and parity; inputs tied
+   * - ``BUFx2``
+     - 1
+     - buffer for a longer new net; input tied
+   * - ``SDFHx1``
+     - 1
+     - scan flip-flop: ``D`` on the tie net, ``SE`` on the scan enable net, ``SI`` and ``QN`` in a scan chain, ``CLK`` on a leaf of the core clock tree
+   * - ``TIELOx1``
+     - 1
+     - drives the cluster's tie net, ``spare_N_tie``
+
+That is 16 cells and 1.72 um² a cluster. Every input is tied low through the cluster's own ``TIELOx1``, never to a rail. No ``TIEHIx1`` is needed: every gate output is left open, so no output state matters to a later fix, which cuts the tie connection of each input it uses. The gates, their tie cell and their tie net are connected to the supplies by ``global_connect`` and tied before they are marked dont_touch, because a dont_touch cell takes no new connection, supply pins included; the script stops if a supply pin of a spare gate is still open. Repair, resizing and buffer removal then leave them in place. The spare flip-flop is not marked, so that the tree builder can clock it and the stitcher can chain it.
+
+Clusters stand on a checkerboard lattice with a pitch of 16 um, on which every point is within 16 um (Manhattan) of a lattice point, with its neighbours 22.6 um apart on the diagonals. A lattice point on a macro moves to the nearest edge of the macro row, 2 um clear of it. Two more clusters stand in each of the nine bank channels, at a quarter and three quarters of its depth from the mouth, so that every channel cell is within reach although the channel is 33.6 um deep and closed at the core edge. Then every function cell outside the macro rows that is more than 16.5 um from a cluster centre at global placement gets a cluster of its own. Each cluster goes to the nearest place with three free rows, clear of macros, halos and taps, and is fixed there, so that legalization moves the function's cells around it.
+
+The plan asked for about 60 clusters on a grid of about 20 um and 18 in the channels, about 78 clusters. The lattice and the distance limit gave more. The spare check measures the distance from each function cell to the nearest spare of each kind, not to a cluster centre, and a kind stands up to about 1.3 um from its cluster's centre. Legalization then moves the function's cells by up to about a micron. The lattice points that fall on the bank rows move to the rows' edges, and cells at the core edge lie between lattice points. With a pitch of 17 um and 18 um, the lattice and the channels gave 88 and 77 clusters, with cells 21.7 um and 25.1 um from the nearest centre. At 17 um, 40 more clusters still left a cell at 17.0 um. At 16 um the lattice and the channels gave 93 clusters with a cell 21.4 um away, and 9 more clusters brought that to 16.4 um (run spares-1). The base has 102 clusters: 75 on the lattice, 18 in the channels and 9 at the far cells. That is 1,632 cells and 175.5 um², or 0.54% of the core, against about 1,200 cells and 0.4% in the plan.
+
+The spare flip-flops stand wherever a cluster does, many of them far from other registers. The tree builder balanced the tree to them, which took the latest clock pin from 348 ps to 407 ps in the flow's estimate at the tree stage, against 1.2, and raised the SLVT share from 5.2% to 9.1% and in the northeast from 2.1% to 9.1% as repair made up the lost time (run spares-1). So ``flow/cts.tcl`` takes the spare flip-flops off the clock net before the tree is built, each with its nearest plain register on that net as partner, and connects each to its partner's leaf net after the tree is built. Each spare flip-flop is thus clocked by an ungated leaf of the tree, and the insertion delay and skew figures count it. The stitcher then chains the spare flip-flops with the others by location, 8 to 20 on each core clock chain.
+
+The function's starting utilization stays 58.33%, measured at the floorplan before the spares exist, and the spare check reports the spares' area beside it.
+
+.. image:: placement_spares.png
+   :width: 640
+
+The base's placement with each unit in its own colour and the spare clusters in black (``make doc/placement_spares.png``): 75 clusters on the lattice, two in each bank channel, and nine at the far cells along the core edges and the bank rows.
+
+ECO 1's patch of one lane maps to one cluster. The lane keeps a point only if its return flags ``flags[2]`` are not all zero. The flag registers give their complements at ``QN``, so ``AND4x1`` detects zero on the low four bits, two ``NAND2x1`` and one ``NOR2x1`` detect zero on the high four bits, and ``AND2x2`` joins the two halves into ``z``. The new valid is ``NOR2x1`` of ``z`` and the old valid inverted by ``INVx1``, and the new clipped is ``AO21x1`` of the point's presence and ``z``, OR the old clipped. The old valid thus passes two gates, and the old clipped one. This mapping has not been laid out or timed.
+
+The split of ``m_spl_tready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ready port's buffered net feeds the spill output gate's enable through an ``OR2x2`` that also feeds the spill macros' read enables. Hold repair at FF delays that shared gate for the ``ren_in`` pins, and in release 1.2 the delay also stood on the gate's enable path, the grade's worst setup path. ``spares/ready_split.tcl`` runs after the port buffers are placed: it finds the gates from the port's buffered net to the gate's ``ENA`` pin by query, and gives every shared gate on the way a copy that feeds the enable alone. Hold repair then delays the ``ren_in`` branch without the enable branch.

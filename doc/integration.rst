@@ -48,6 +48,16 @@ Speed grade 1150, release 1.2, runs ``clk`` at 0.868 ns (1.152 GHz) with the sam
 
 Its views come from ``build/g1150/flow/6_final`` by ``make g1150-handoff`` into ``build/g1150/handoff``, and ``make g1150-handoff-check`` checks them with the top clocked at 0.868 ns: each corner's Liberty view reads back within 1.9 ps of the block (run 1150-6). The tables below give 1.0 and 1.1; the grade's figures are those above.
 
+Release 1.3 is speed grade 1150 placed anew with 102 clusters of spare cells (Floorplan, Spare cells), the base on which later fixes are made in metal alone. It has the function, clocks, ports, pins, pin order, outline and feed points of release 1.2 (sign-off's frozen check, run spares-3), so it takes the place of 1.2 on the chip. What the chip sees differently:
+
+* The Liberty timing: every cell is placed anew, so each corner's view differs from that of 1.2, and a top must be timed again with it. ``clk`` arrives at the registers, the spare flip-flops included, 308.0 to 342.5 ps after the pin at SS (insertion 342.5 ps, skew 34.6 ps), against 289.1 to 307.3 ps in 1.2, and 188.4 to 215.9 ps at FF. The port budgets count from the mean register arrival, 317.1 ps at SS. The macros' clock pins lie 283.6 to 300.2 ps after the pin at SS. ``pclk`` arrives 94.9 to 99.4 ps after its pin at SS (run spares-2, ``make spares-targets``).
+* The power and drop: 123.4 mW at TT on the workload, 0.5 mW more than 1.2, and a drop from the feed points of 2.33% on VDD and 2.86% on VSS, which leaves 0.67% and 0.14% of the 3% to the chip's grid (run spares-3). The spare gates' inputs are tied, so they only leak, and the spare flip-flops are clocked and load the tree.
+* The list of spares: ``vsf_spares.txt`` among the views gives each spare cell's instance, kind, placed corner, orientation, cluster, tie net and, for a spare flip-flop, its scan chain. It is written from the final DEF by ``flow/spare_list.py`` and checked against the layout by the hand-off check.
+
+Its views come from ``build/spares/flow/6_final`` by ``make spares-handoff`` into ``build/spares/handoff``, and ``make spares-handoff-check`` checks them with the top clocked at 0.868 ns: each corner's Liberty view reads back within 2.34 ps of the block (run spares-3).
+
+A metal-only fix on release 1.3 uses the spares in this way. The fix is made on the base's routed database: each spare gate that it uses has the tie connections of the inputs it needs cut and new wires to its inputs and output, and a spare flip-flop takes its ``D`` from the fix and keeps its clock, scan enable and chain. The layers that change are those of the signal wires and their vias, V1 and M2 to M7 with V2 to V6. Everything below V1 stays as the base has it: the cells, their places and their own layers up to M1, the fill and decap cells, and the supply rails. The supply straps on M5 to M7 and the clock trunk stay too. The fix's sign-off configuration then holds the base with a ``[frozen]`` table that starts from the base's final DEF and keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``base_layers``, so that no cell of the base is added, removed or moved and the base layers are those of 1.3; a layer that the fix does not touch at all can be listed under ``layers`` as well. A fix that needs more than the spares near it, or a new cell, is not metal-only and needs new base masks.
+
 Clocks
 ------
 

@@ -44,3 +44,6 @@ release-2,7_eco,ECO 1 on 6_final,met,0.0,met,0,0,20229,release run of 9147f73 (r
 1150-7,5_1_groute,grade 1150 range check bounded at synthesis,14.7,0.0,8.0,,,,trial: set_max_delay 760 on low_part to in_range at synthesis only; range check +26.3 ps (MAJx2 ripple) against +25.0 ps; SLVT in the northeast 9.5%; not used
 release-3,6_final,grade 1150 pins of 1.0 and M6 0.640,26.9,0.0,9.9,0,0,20304,release run of 2fda5f9 (release 1.2): SIGNOFF FAIL on the router rules tool item alone; 29 passed; record 34 of 34; a first attempt ran out of memory beside another sign-off
 signoff-6,6_final,1.0 ECO 1 and grade 1150,26.9,0.0,9.9,0,0,,make signoff at 2fda5f9 from a clean clone in 12423 s: SIGNOFF OPEN for vsf vsf_eco1 vsf_1150 with the router tool item alone; every own check passed
+spares-1,6_final,release 1.3 base with spare flip-flops on the clock net,10.9,0.0,9.4,0,0,,flow report only: lattice pitches 16 17 18 um tried at placement; tree reached 407.3 ps; SLVT 9.1% and 9.1% in the northeast; not used
+spares-2,6_final,release 1.3 base with spare flip-flops on their partners' leaves,21.2,0.0,9.9,0,0,20458,build of 16da3e7: sign-off slack and electrical pass; targets and spare check pass; clk 342.5 ps and 34.6 ps at SS; spare check fails on seven bad inputs
+spares-3,6_final,release 1.3 base with spare flip-flops on their partners' leaves,21.2,0.0,9.9,0,0,20458,whole sign-off of the base on the build of spares-2: SIGNOFF FAIL on the router rules tool item alone (row added after it); 28 passed; drop 2.33% and 2.86%; 123.4 mW; every own check passed

@@ -63,6 +63,38 @@ vsf_1150,setup_slack_ns,0.026899
 vsf_1150,synth_cells,85222
 vsf_1150,timed_endpoints,76175
 vsf_1150,wire_length_um,679299
+vsf_1150_spares,bench_age_first_out_cycles,12931
+vsf_1150_spares,bench_age_out_cycles,4749
+vsf_1150_spares,bench_apply_handshake_cycles,52
+vsf_1150_spares,bench_cycles,10531
+vsf_1150_spares,bench_hold_age_first_out_cycles,14759
+vsf_1150_spares,bench_line_points_per_cycle,4
+vsf_1150_spares,bench_one_bank_evicting_ops_per_cycle,0.895
+vsf_1150_spares,bench_one_bank_ops_per_cycle,1
+vsf_1150_spares,bench_plane_points_per_cycle,4
+vsf_1150_spares,bench_points_per_cycle,3.441
+vsf_1150_spares,bench_points_per_voxel,2.12
+vsf_1150_spares,bench_reset_ready_cycles,141
+vsf_1150_spares,bench_snapshot_handshake_cycles,31
+vsf_1150_spares,bench_spill_fraction,0.98
+vsf_1150_spares,bench_split_points_per_cycle,3.206
+vsf_1150_spares,bench_window_1_keys_points_per_cycle,3.23
+vsf_1150_spares,bench_window_2_keys_points_per_cycle,3.23
+vsf_1150_spares,bench_window_3_keys_points_per_cycle,3.23
+vsf_1150_spares,bench_window_4_keys_points_per_cycle,3.23
+vsf_1150_spares,cell_area_um2,15240.2
+vsf_1150_spares,core_area_um2,32796.8
+vsf_1150_spares,die_area_um2,34414.6
+vsf_1150_spares,excepted_endpoints,1686
+vsf_1150_spares,exceptions,17
+vsf_1150_spares,hold_slack_ns,0.009912
+vsf_1150_spares,max_delays_ns,5.868
+vsf_1150_spares,period_ns,0.868
+vsf_1150_spares,power_mw,123.415
+vsf_1150_spares,setup_slack_ns,0.02116
+vsf_1150_spares,synth_cells,85222
+vsf_1150_spares,timed_endpoints,76379
+vsf_1150_spares,wire_length_um,688801
 vsf_eco1,bench_age_first_out_cycles,12931
 vsf_eco1,bench_age_out_cycles,4731
 vsf_eco1,bench_apply_handshake_cycles,48
