@@ -596,7 +596,9 @@ $(S_SRC)/.done: $(KEYS)/spares_src
 
 spares-src: $(S_SRC)/.done
 
+# the base takes its pins from release 1.0's DEF, which make final builds
 $(addprefix spares-,$(G_STAGES)): spares-%: $(S_SRC)/.done
+	@test -f $(FLOW_DIR)/6_final.def || { echo "spares-$*: the pins come from $(FLOW_DIR)/6_final.def; run make final first"; exit 1; }
 	$(S_MAKE) $*
 
 spares: spares-gds spares-pictures

@@ -280,9 +280,9 @@ Each cluster has these kinds, all LVT, in three abutting rows of about 2.3 um:
 
 That is 16 cells and 1.72 um² a cluster. Every input is tied low through the cluster's own ``TIELOx1``, never to a rail. No ``TIEHIx1`` is needed: every gate output is left open, so no output state matters to a later fix, which cuts the tie connection of each input it uses. The gates, their tie cell and their tie net are connected to the supplies by ``global_connect`` and tied before they are marked dont_touch, because a dont_touch cell takes no new connection, supply pins included; the script stops if a supply pin of a spare gate is still open. Repair, resizing and buffer removal then leave them in place. The spare flip-flop is not marked, so that the tree builder can clock it and the stitcher can chain it.
 
-Clusters stand on a checkerboard lattice with a pitch of 16 um, on which every point is within 16 um (Manhattan) of a lattice point, with its neighbours 22.6 um apart on the diagonals. A lattice point on a macro moves to the nearest edge of the macro row, 2 um clear of it. Two more clusters stand in each of the nine bank channels, at a quarter and three quarters of its depth from the mouth, so that every channel cell is within reach although the channel is 33.6 um deep and closed at the core edge. Then every function cell outside the macro rows that is more than 16.5 um from a cluster centre at global placement gets a cluster of its own. Each cluster goes to the nearest place with three free rows, clear of macros, halos and taps, and is fixed there, so that legalization moves the function's cells around it.
+Clusters stand on a checkerboard lattice with a pitch of 16 um, on which every point is within 16 um (Manhattan) of a lattice point, with its neighbours 22.6 um apart on the diagonals. A lattice point on a macro moves to the nearest point 2 um outside one of the macro's edges, and one in a channel to 2 um outside its mouth. Two more clusters stand in each of the nine bank channels, at a quarter and three quarters of its depth from the mouth, so that every channel cell is within reach although the channel is 33.6 um deep and closed at the core edge. Then, as long as a function cell outside the macro rows lies more than 16.5 um from every cluster centre at global placement, the farthest such cell gets a cluster of its own. Each cluster goes to the nearest place with three free rows, clear of macros, halos and taps, and is fixed there, so that legalization moves the function's cells around it.
 
-The plan asked for about 60 clusters on a grid of about 20 um and 18 in the channels, about 78 clusters. The lattice and the distance limit gave more. The spare check measures the distance from each function cell to the nearest spare of each kind, not to a cluster centre, and a kind stands up to about 1.3 um from its cluster's centre. Legalization then moves the function's cells by up to about a micron. The lattice points that fall on the bank rows move to the rows' edges, and cells at the core edge lie between lattice points. With a pitch of 17 um and 18 um, the lattice and the channels gave 88 and 77 clusters, with cells 21.7 um and 25.1 um from the nearest centre. At 17 um, 40 more clusters still left a cell at 17.0 um. At 16 um the lattice and the channels gave 93 clusters with a cell 21.4 um away, and 9 more clusters brought that to 16.4 um (run spares-1). The base has 102 clusters: 75 on the lattice, 18 in the channels and 9 at the far cells. That is 1,632 cells and 175.5 um², or 0.54% of the core, against about 1,200 cells and 0.4% in the plan.
+The plan asked for about 60 clusters on a grid of about 20 um and 18 in the channels, about 78 clusters. The lattice and the distance limit gave more. The spare check measures the distance from each function cell to the nearest spare of each kind, not to a cluster centre, and a kind stands up to about 1.3 um from its cluster's centre. Legalization then moves the function's cells by up to about a micron. The lattice points that fall on the bank rows move off them, and cells at the core edges lie between lattice points. With a pitch of 17 um and 18 um, the lattice and the channels gave 88 and 77 clusters, with cells 21.7 um and 25.1 um from the nearest centre. At 17 um, 40 more clusters still left a cell at 17.0 um. At 16 um the lattice and the channels gave 93 clusters with a cell 21.4 um away, and 9 more clusters brought that to 16.4 um (run spares-1). The base has 102 clusters: 75 on the lattice, 18 in the channels and 9 at the far cells. That is 1,632 cells and 175.5 um², or 0.54% of the core, against about 1,200 cells and 0.4% in the plan.
 
 The spare flip-flops stand wherever a cluster does, many of them far from other registers. The tree builder balanced the tree to them, which took the latest clock pin from 348 ps to 407 ps in the flow's estimate at the tree stage, against 1.2, and raised the SLVT share from 5.2% to 9.1% and in the northeast from 2.1% to 9.1% as repair made up the lost time (run spares-1). So ``flow/cts.tcl`` takes the spare flip-flops off the clock net before the tree is built, each with its nearest plain register on that net as partner, and connects each to its partner's leaf net after the tree is built. Each spare flip-flop is thus clocked by an ungated leaf of the tree, and the insertion delay and skew figures count it. The stitcher then chains the spare flip-flops with the others by location, 8 to 20 on each core clock chain.
 
