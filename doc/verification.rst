@@ -298,6 +298,8 @@ Own checks
 
 ``make scan-shift`` shifts 256 random bits through every chain of the final netlist. It compares each output with its input after the chain's length, inverted where the chain has an odd number of stages. ``make targets`` measures the targets that sign-off does not: clock insertion delay and skew, the SLVT share, the strap track share, shapes above M7 in the GDS, and the floorplan and scan targets. Each was seen to fail on a deliberately damaged copy of its input. The clock target reads the parasitics that the hand-off extracts from the final DEF as sign-off does, and counts latency from the clock pin, at SS and FF (run clock-1). The floorplan target holds the die and core to the frozen outline and the die area to its goal, and failed on a widened die (run flow-7). ``make handoff-check`` checks the hand-off views and reads them back in a top (run handoff-1). ``make frozen-check`` holds the rebuilt final DEF of the frozen design byte for byte to that of release 1.0 and failed, as it should, on a wrong hash. ``make signoff`` runs all of these, the equivalence proof of the final netlist and the four-state and start-state runs before the sign-off of the frozen design, and then the same checks on ECO 1 before its own sign-off: the targets on the ECO layout with the scan chains of 1.0, the scan shift through the ECO netlist, the proof of that netlist against the patched RTL, the patched copy's four-state and start-state runs, and the 1.1 views.
 
+The base of release 1.3 adds the spare check (``tests/targets/spare_cells.py``), which ``make targets`` runs on any layout that has the spare script, and which the hand-off check runs again against the list of spares. On the final DEF it counts the spares of each cluster by kind against the plan's mix, follows every spare gate input and spare flip-flop ``D`` to its cluster's tie net and every gate output to nothing, traces the chains to find each spare flip-flop on exactly one of them with its clock from ``clk`` and its ``SE`` from ``scan_en``, measures the Manhattan distance from every function cell to the nearest cluster centre and to the nearest spare of each kind, and reports the spares' area beside the function's starting utilization. ``make targets-spares-bad`` runs it on seven copies of a good layout, each with one fault (a cell of another kind, an input off its tie net, an output driving a net, a flip-flop off its chain, a cluster moved out of reach, another starting utilization, a wrong row in the list), and passes only if each copy fails on the verdict that its fault breaks and the good inputs pass (run spares-2). ``make signoff`` runs the grade's and the base's own checks, the same set as the grade's with the spare check and the list of spares added, before their sign-offs.
+
 Not covered
 -----------
 
