@@ -49,3 +49,4 @@ spares-2,6_final,release 1.3 base with spare flip-flops on their partners' leave
 spares-3,6_final,release 1.3 base with spare flip-flops on their partners' leaves,21.2,0.0,9.9,0,0,20458,whole sign-off of the base on the build of spares-2: SIGNOFF FAIL on the router rules tool item alone (row added after it); 28 passed; drop 2.33% and 2.86%; 123.4 mW; every own check passed
 release-4,6_final,release 1.3 base with spare flip-flops on their partners' leaves,21.2,0.0,9.9,0,0,20458,release run of 9235c83 (release 1.3): SIGNOFF FAIL on the router rules tool item alone; 29 passed; record 34 of 34
 routing-2,6_final,1.0 ECO 1 and grade 1150,,,,,,,router check alone with signoff 1.6d on each: rules stops at DRT-0233 as before; the other five items pass
+signoff-7,6_final,release 1.3 base with spare flip-flops on their partners' leaves,21.2,0.0,9.9,0,0,20458,make final signoff-spares at 9235c83 from a clean clone in 4543 s: SIGNOFF OPEN with the router tool item alone; every own check passed; DEF byte for byte; the whole make signoff not run
