@@ -619,3 +619,124 @@ $(addprefix spares-,$(filter-out $(G_STAGES),$(G_CHECKS))): spares-%: spares-gds
 	$(S_MAKE) $*
 
 .PHONY: $(addprefix spares-,$(G_CHECKS))
+
+# Release 1.4 (ECO 2): a functional change in metal alone on the routed
+# database of release 1.3. The base's sources are copied to E2_SRC with
+# eco/eco2/*.patch applied after the base's patches, and the copy gives the
+# patched RTL, model and bench and the resynthesized netlist. The metal stage
+# then rewires spares on 1.3's final database. eco/*.patch does not match the
+# folder eco/eco2, so releases 1.1 to 1.3 take none of these patches.
+E2_DIR = $(BUILD)/eco2
+E2_SRC = $(E2_DIR)/src
+E2_FLOW = $(E2_DIR)/flow
+E2_PATCHES = $(S_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+E2_MAKE = PIN_DEF=$(abspath $(FLOW_DIR)/6_final.def) $(MAKE) --no-print-directory -C $(E2_SRC) SIM_PERIOD_NS=$(G_PERIOD_NS)
+
+$(eval $(call key_rule,eco2_src,$(G_SOURCES) $(E2_PATCHES) $(S_SCRIPTS)))
+
+$(E2_SRC)/.done: $(KEYS)/eco2_src
+	rm -rf $(E2_SRC)
+	mkdir -p $(E2_SRC)
+	cp --parents $(G_SOURCES) $(E2_SRC)
+	ln -s .. $(E2_SRC)/build
+	for patch in $(E2_PATCHES); do patch -p1 -s -d $(E2_SRC) < $$patch || exit 1; done
+	cp $(S_SCRIPTS) $(E2_SRC)/flow/
+	touch $@
+
+eco2-src: $(E2_SRC)/.done
+
+# the patched copy synthesized with the base's settings; the netlist is
+# sign-off's files.synth and the reference of the patch proof
+$(E2_DIR)/synth/$(TOP).v: $(E2_SRC)/.done
+	@inputs=$$(cd $(E2_SRC) && sha256sum $(ECO_SYNTH_INPUTS) | sha256sum); \
+	if [ -f $@ ] && [ "$$inputs" = "$$(cat $(E2_DIR)/synth/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "eco2: the synthesis inputs of the patched copy are unchanged"; \
+	else \
+	  $(E2_MAKE) -B synth && echo "$$inputs" > $(E2_DIR)/synth/inputs.sha256; \
+	fi
+
+eco2-synth: $(E2_DIR)/synth/$(TOP).v
+
+# the patched copy's RTL and model runs, which need no layout
+eco2-sim eco2-sim-x eco2-sim-starts eco2-model: eco2-%: $(E2_SRC)/.done
+	$(E2_MAKE) $*
+
+.PHONY: eco2-src eco2-synth eco2-sim eco2-sim-x eco2-sim-starts eco2-model
+
+# the metal stage on 1.3's final database, in its own results folder: the
+# gates of eco/eco2/patch.txt mapped onto free spares, the new connections
+# routed in a scratch session with every other wire held and spliced into
+# the patched DEF, and the final database with its marks, reports and GDS
+E2_STAGE_ENV = FLOW_SETTINGS=$(S_SRC)/flow/settings.tcl PLATFORM_DIR=$(S_DIR)/platform RESULTS_DIR=$(E2_FLOW) \
+  SDC=$(S_SRC)/constraints/vsf_func.sdc ECO_START=$(S_FLOW)/6_final.odb ECO_OUT=$(E2_FLOW)
+
+define eco2_stage
+	@mkdir -p $(E2_FLOW)/logs $(E2_FLOW)/reports
+	$(E2_STAGE_ENV) $(3) $(PNR_RUN) eco/eco2/$(1).tcl > $(E2_FLOW)/logs/$(2).log 2>&1 || (tail -30 $(E2_FLOW)/logs/$(2).log; exit 1)
+endef
+
+$(eval $(call key_rule,eco2_patch,$(S_FLOW)/6_final.def eco/eco2/patch.tcl eco/eco2/patch.txt))
+
+$(E2_FLOW)/7_1_patch.odb $(E2_FLOW)/7_1_patch.def $(E2_FLOW)/7_1_patch.v $(E2_FLOW)/change_list.txt &: $(KEYS)/eco2_patch
+	$(call eco2_stage,patch,7_1_patch,ECO_PATCH_LIST=eco/eco2/patch.txt)
+	@grep "^eco2:" $(E2_FLOW)/logs/7_1_patch.log
+
+eco2-patch: $(E2_FLOW)/7_1_patch.v
+
+E2_LEFS = $(addprefix --lef $(S_DIR)/platform/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+E2_ROUTE_INPUTS = eco/eco2/layout_def.py eco/eco2/route_prep.py eco/eco2/route.tcl eco/eco2/splice.py
+
+$(eval $(call key_rule,eco2_route,$(E2_ROUTE_INPUTS) $(KEYS)/eco2_patch))
+$(eval $(call key_rule,eco2_final,eco/eco2/final.tcl $(COMMON_INPUTS) $(KEYS)/eco2_route))
+$(eval $(call key_rule,eco2_gds,flow/merge_gds.py $(KEYS)/eco2_final))
+
+# the scratch layout, its route and the splice into the patched DEF
+$(E2_FLOW)/7_2_route.def: $(KEYS)/eco2_route | $(E2_FLOW)/7_1_patch.def
+	@mkdir -p $(E2_FLOW)/route $(E2_FLOW)/reports $(E2_FLOW)/logs
+	$(PYTHON) eco/eco2/route_prep.py --def $(E2_FLOW)/7_1_patch.def --changes $(E2_FLOW)/change_list.txt $(E2_LEFS) \
+	  --scratch $(E2_FLOW)/route/scratch.def --plan $(E2_FLOW)/route/plan.json > $(E2_FLOW)/logs/7_2_prep.log 2>&1 \
+	  || (tail -20 $(E2_FLOW)/logs/7_2_prep.log; exit 1)
+	$(call eco2_stage,route,7_2_scratch)
+	$(PYTHON) eco/eco2/splice.py --def $(E2_FLOW)/7_1_patch.def --routed $(E2_FLOW)/route/scratch_routed.def \
+	  --plan $(E2_FLOW)/route/plan.json $(E2_LEFS) --out $@ --report $(E2_FLOW)/reports/7_2_splice.rpt \
+	  > $(E2_FLOW)/logs/7_2_splice.log 2>&1 || (tail -20 $(E2_FLOW)/logs/7_2_splice.log; rm -f $@; exit 1)
+	@tail -2 $(E2_FLOW)/reports/7_2_splice.rpt
+
+# the final database, read back from the spliced DEF with the spares' marks
+$(E2_FLOW)/7_eco.odb $(E2_FLOW)/7_eco.def $(E2_FLOW)/7_eco.v &: $(KEYS)/eco2_final | $(E2_FLOW)/7_2_route.def
+	$(call eco2_stage,final,7_eco)
+	@head -8 $(E2_FLOW)/reports/7_eco.summary.rpt
+	@grep -h "DRT-9903" $(E2_FLOW)/logs/7_eco.log
+
+# merged with the base's own copy of the derived technology
+$(E2_FLOW)/7_eco.gds: PLATFORM_DIR = $(S_DIR)/platform
+$(E2_FLOW)/7_eco.gds: $(KEYS)/eco2_gds | $(E2_FLOW)/7_eco.odb
+	$(call merge_gds,$(E2_FLOW)/7_eco.def,$@,$(E2_FLOW)/logs/7_eco_gds.log)
+
+eco2: $(E2_FLOW)/7_eco.gds
+
+# the slack of the patch's endpoints and taps, before on 1.3 and after on 1.4
+E2_TAPS = g_lane\[0\].u_lane._3366_/Y,g_lane\[1\].u_lane._3218_/Y,g_lane\[2\].u_lane._3358_/Y,g_lane\[3\].u_lane._3385_/Y,$\
+  g_lane\[0\].u_lane._3362_/Y,g_lane\[0\].u_lane._3363_/Y,g_lane\[1\].u_lane._3212_/Y,g_lane\[1\].u_lane._3213_/Y,$\
+  g_lane\[2\].u_lane._3354_/Y,g_lane\[2\].u_lane._3355_/Y,g_lane\[3\].u_lane._3380_/Y,g_lane\[3\].u_lane._3381_/Y,$\
+  u_apb_regs._1893_/Y,rebuffer8363/Y,u_apb_regs._2271_/Y,u_apb_regs._2696_/Y
+
+define eco2_paths
+	$(E2_STAGE_ENV) PATHS_ODB=$(1) PATHS_SPEF=$(2) PATHS_REPORT=$(3) PATHS_THROUGH='$(E2_TAPS)' \
+	  $(PNR_RUN) eco/eco2/patch_paths.tcl > $(3:.rpt=.log) 2>&1 || (tail -20 $(3:.rpt=.log); exit 1)
+endef
+
+eco2-paths: $(E2_FLOW)/7_eco.odb
+	@mkdir -p $(E2_FLOW)/reports
+	$(call eco2_paths,$(S_FLOW)/6_final.odb,$(S_FLOW)/6_final.spef,$(E2_FLOW)/reports/base.patch_paths.rpt)
+	$(call eco2_paths,$(E2_FLOW)/7_eco.odb,$(E2_FLOW)/7_eco.spef,$(E2_FLOW)/reports/7_eco.patch_paths.rpt)
+	paste $(E2_FLOW)/reports/base.patch_paths.rpt $(E2_FLOW)/reports/7_eco.patch_paths.rpt | \
+	  awk '{printf "%-46s %-4s %-3s %8s -> %8s ps\n", $$1 ($$1 == "through" ? " " $$2 : ""), $$(NF/2-3), $$(NF/2-2), $$(NF/2), $$NF}'
+
+# the patched netlist against the patched RTL, through the reference that
+# synthesis makes of it, as for the final netlists of the other releases
+eco2-proof: $(E2_FLOW)/7_1_patch.v $(E2_DIR)/synth/$(TOP).v
+	$(E2_MAKE) equiv-final FINAL_NETLIST=$(abspath $(E2_FLOW)/7_1_patch.v)
+
+.PHONY: eco2 eco2-patch eco2-proof eco2-paths
