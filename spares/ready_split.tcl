@@ -1,11 +1,11 @@
-# The split of m_spl_tready (Floorplan, Spare cells, budgets and risks): the
-# ready port's buffered net feeds the spill output gate's enable through
-# logic that it shares with the spill macros' read enables. Hold repair at
-# the fast corner delays that shared logic for the macros' ren_in pins, and
-# the delay then also stands on the gate's enable path, the grade's worst
-# setup path. Each shared gate on the way from the port to the gate's enable
-# gets a copy that feeds the enable alone, so that hold repair can delay the
-# ren_in branch without the enable branch.
+# The split of m_spl_tready (Floorplan, Spare cells, budgets and risks). The
+# port's net, taken behind its port buffer, is traced backwards from the
+# enable of the spill output gate through at most four gates. Every gate on
+# that path up to the last one whose output has another load is copied at
+# its own place, the copies are chained from the port's net, and the next
+# pin on the path is moved to the last copy. The shared gates also drive the
+# spill macros' ren_in pins, and hold repair at the fast corner would
+# otherwise delay the enable, the grade's worst setup path, along with them.
 
 set block [ord::get_db_block]
 set split_port m_spl_tready
@@ -53,7 +53,7 @@ if {$gate eq "NULL"} {
 }
 set target [$gate findITerm $split_pin]
 
-# the gates from the source net to the enable pin, searched backwards
+# path to the enable, searched backwards
 proc split_path {iterm source depth} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -93,7 +93,7 @@ if {$path eq ""} {
 set names [lmap iterm $path {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 puts "ready_split: path [join $names { -> }]"
 
-# the last gate on the path whose output also feeds something else
+# last shared gate
 set last_shared -1
 for {set k 0} {$k < [llength $path] - 1} {incr k} {
   set inst [[lindex $path $k] getInst]

@@ -1,17 +1,20 @@
-# Spare clusters of release 1.3, placed after global placement and before
-# the scan chains are stitched and the cells legalized (Floorplan, Spare
-# cells). Rows, macros, channels, the clock and the scan enable are found by
-# query. Each cluster stands at a fixed place; the gates and their tie cell
-# are connected to the supplies and tied before they are marked dont_touch,
-# and the spare flip-flop is left unmarked, so that the tree builder clocks it
-# and the stitcher chains it.
+# Spare clusters of release 1.3 (Floorplan, Spare cells), run after global
+# placement and before the scan chains are stitched and the cells legalized.
+# Rows, fixed cells and the bank channels between mirrored macros are found
+# by query. Cluster centres come from a checkerboard lattice moved clear of
+# the macros, two centres in each channel and one more for each function
+# cell that is still out of reach. Each cluster is placed FIRM at the
+# nearest free three-row place, the inputs of its gates and the D of its
+# flip-flop are tied to the cluster's own TIELO net, and the flip-flop takes
+# the core clock and the scan enable. The supplies are then connected, the
+# gates, tie cells and tie nets are marked dont_touch, and the clusters and
+# totals are written to spares.rpt.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-# the kinds of a cluster in three rows, the tie cell in the middle one; the
-# flip-flop first, since it is the widest
+# kinds by row, the tie cell in the middle one
 set spare_rows {
   {SDFHx1 sdfh 0} {INVx1 inv 0} {INVx1 inv 1} {BUFx2 buf 0}
   {NAND2x1 nand2 0} {NAND2x1 nand2 1} {TIELOx1 tielo 0} {NOR2x1 nor2 0} {NOR2x1 nor2 1} {AND2x2 and2 0} {AND4x1 and4 0}
@@ -20,13 +23,11 @@ set spare_rows {
 set spare_row_of {0 0 0 0 1 1 1 1 1 1 1 2 2 2 2 2}
 set spare_vt _ASAP7_75t_L
 
-# lattice: a checkerboard of this pitch covers every point within the pitch
-# (Manhattan); points that fall on a macro move to its nearest free edge, and
-# cells that are still farther than spare_cover_um from a cluster get one of
-# their own
+# a checkerboard of this pitch puts every point within one pitch (Manhattan)
+# of a centre
 set spare_pitch_um 16.0
 set spare_cover_um 16.5
-# clusters per bank channel, at these fractions of its depth from the mouth
+# channel depths from the mouth
 set spare_channel_depths {0.25 0.75}
 
 proc spare_master {kind} {
@@ -38,7 +39,7 @@ proc spare_master {kind} {
   return $master
 }
 
-# cluster width is that of its widest row
+# cluster width
 set spare_row_width {0 0 0}
 foreach entry $spare_rows row $spare_row_of {
   set width [[spare_master [lindex $entry 0]] getWidth]
@@ -63,7 +64,7 @@ foreach row [$block getRows] {
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_ys [lsort -integer [dict keys $rows]]
 
-# fixed cells (macros with their halo, taps), by row
+# fixed cells by row
 set macros {}
 set fixed_by_row {}
 foreach inst [$block getInsts] {
@@ -110,8 +111,7 @@ proc row_orient {y} {
   return [lindex [dict get $rows $y] 0 2]
 }
 
-# the nearest place for a cluster centred near (x, y): three free rows, on
-# the site grid, searched outward
+# nearest free three-row place
 proc find_place {x y} {
   global core_llx row_height site_width cluster_width
   global row_ys
@@ -150,8 +150,7 @@ proc mark_fixed {x0 y0} {
   }
 }
 
-# bank channels: between a mirrored macro and its partner to the east, closed
-# at the core edge
+# bank channels, closed at the core edge
 set channels {}
 foreach inst $macros {
   if {[$inst getOrient] ne "MY"} {
@@ -193,13 +192,13 @@ proc in_macro_or_channel {x y} {
   return 0
 }
 
-# a lattice point on a macro or in a channel moves out to the nearest edge
-# of the macro row, two microns clear of it
 proc in_core {x y} {
   global core_llx core_lly core_urx core_ury dbu
   return [expr {$x >= $core_llx + $dbu && $x <= $core_urx - $dbu && $y >= $core_lly + $dbu && $y <= $core_ury - $dbu}]
 }
 
+# a point on a macro moves to the macro's nearest edge and a point in a
+# channel to its mouth, two microns clear of either
 proc clear_point {x y} {
   global macros channels dbu
   set clear [expr {2 * $dbu}]
@@ -238,6 +237,7 @@ proc clear_point {x y} {
   return [list $x $y]
 }
 
+# lattice centres
 set centres {}
 set pitch [expr {int(round($spare_pitch_um * $dbu))}]
 for {set i -1} {$core_llx + $i * $pitch <= $core_urx + $pitch / 2} {incr i} {
@@ -259,7 +259,7 @@ for {set i -1} {$core_llx + $i * $pitch <= $core_urx + $pitch / 2} {incr i} {
   }
 }
 
-# two clusters in each channel, at a quarter and three quarters of its depth
+# channel centres
 foreach channel $channels {
   lassign $channel llx urx lly ury mouth
   foreach depth $spare_channel_depths {
@@ -268,8 +268,7 @@ foreach channel $channels {
   }
 }
 
-# function cells outside the macro rows that are farther than spare_cover_um
-# get a cluster of their own
+# centres for far function cells
 set function_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -324,8 +323,7 @@ if {$worst > $spare_cover_um * $dbu} {
   error "spares: a function cell is still [expr {$worst / double($dbu)}] um from a cluster"
 }
 
-# the clock net that the core registers share, behind any port buffer, and
-# the scan enable that the scan flip-flops share
+# core clock and scan enable
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable_net ""
 foreach inst [$block getInsts] {
@@ -339,6 +337,7 @@ if {$clock_net eq "NULL" || $scan_enable_net eq "" || $scan_enable_net eq "NULL"
 }
 puts "spares: flip-flops on [$clock_net getName], scan enable [$scan_enable_net getName]"
 
+# place and tie each cluster
 set report [open $reports/spares.rpt w]
 set index 0
 set gates {}
@@ -374,6 +373,8 @@ foreach centre [lsort -integer -index 1 [lsort -integer -index 0 $centres]] {
     if {$inst eq $tie} {
       continue
     }
+    # the flip-flop stays off the dont_touch list, so that the tree builder
+    # can clock it and the stitcher can chain it
     if {[string match SDFH* $kind]} {
       [$inst findITerm D] connect $tie_net
       [$inst findITerm SE] connect $scan_enable_net
@@ -392,7 +393,8 @@ foreach centre [lsort -integer -index 1 [lsort -integer -index 0 $centres]] {
   incr index
 }
 
-# supplies first, then dont_touch on the gates, their tie cells and tie nets
+# supplies are connected before dont_touch is set, because the database
+# refuses to connect a pin of a dont_touch instance
 global_connect
 set open 0
 foreach inst $gates {
@@ -412,6 +414,7 @@ foreach net $tie_nets {
   $net setDoNotTouch 1
 }
 
+# totals, flip-flops included
 set area 0.0
 foreach inst $gates {
   set master [$inst getMaster]
