@@ -70,10 +70,14 @@ targets-scan:
 # spares by kind, tied and open, chained, within reach of every function
 # cell, and the spares' area beside the starting utilization; with a
 # hand-off list, the list against the layout
+TARGETS_SPARE_USED ?=
+TARGETS_SPARE_MARKS ?=
+
 targets-spares:
 	$(call target_log,spares,$(TARGETS_PYTHON) tests/targets/spare_cells.py --def $(TARGETS_ROUTED_DEF) \
 	  --spares-report $(FLOW_DIR)/reports/spares.rpt --floorplan-report $(FLOW_DIR)/reports/floorplan.rpt \
-	  $(if $(TARGETS_SPARE_LIST),--list $(TARGETS_SPARE_LIST)) $(TARGETS_LEFS))
+	  $(if $(TARGETS_SPARE_LIST),--list $(TARGETS_SPARE_LIST)) $(if $(TARGETS_SPARE_USED),--used $(TARGETS_SPARE_USED)) \
+	  $(if $(TARGETS_SPARE_MARKS),--marks $(TARGETS_SPARE_MARKS)) $(TARGETS_LEFS))
 
 # the spare check fails on one bad input of each kind: make targets-spares-bad
 # TARGETS_SPARE_LIST=LIST, with the hand-off list of the good layout
@@ -100,4 +104,18 @@ targets-ci:
 	done; \
 	if [ -n "$$failed" ]; then echo "targets failed:$$failed"; exit 1; fi
 
-.PHONY: targets targets-ci targets-spares targets-spares-bad $(addprefix targets-,$(TARGET_CHECKS))
+# the masks that a metal-only release changes, against the GDS of its start:
+# make targets-masks TARGETS_MASKS_START=GDS TARGETS_MASKS_NEW=GDS
+TARGETS_MASKS_START ?=
+TARGETS_MASKS_NEW ?=
+targets-masks:
+	$(call target_log,masks,$(TARGETS_PYTHON) tests/targets/gds_masks.py --start $(TARGETS_MASKS_START) \
+	  --new $(TARGETS_MASKS_NEW) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --threads $(TARGETS_THREADS) \
+	  --out $(TARGETS_DIR)/masks.rpt)
+
+# the mask comparison fails on one bad copy of the start's GDS of each kind
+targets-masks-bad:
+	$(call target_log,masks_bad,$(TARGETS_PYTHON) tests/targets/gds_masks_bad.py --gds $(TARGETS_MASKS_START) \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --threads $(TARGETS_THREADS) --work $(TARGETS_DIR)/masks_bad)
+
+.PHONY: targets targets-ci targets-spares targets-spares-bad targets-masks targets-masks-bad $(addprefix targets-,$(TARGET_CHECKS))
