@@ -195,11 +195,12 @@ $(VIEWS_DIR)/vsf.v: $(FINAL_NETLIST)
 
 # a layout with spare clusters (release 1.3) hands off the list of its spares
 SPARE_LIST_SCRIPT = $(wildcard flow/spare_list.py)
+SPARE_LIST_FLAGS ?=
 SPARE_LIST = $(if $(SPARE_LIST_SCRIPT),$(VIEWS_DIR)/vsf_spares.txt)
 
 $(VIEWS_DIR)/vsf_spares.txt: $(VIEW_RESULTS)/$(VIEW_STAGE).def $(SPARE_LIST_SCRIPT) | $(PLATFORM_DIR)/.done
 	@mkdir -p $(VIEWS_DIR)
-	$(TARGETS_PYTHON) flow/spare_list.py --def $< $(TARGETS_LEFS) --out $@
+	$(TARGETS_PYTHON) flow/spare_list.py --def $< $(TARGETS_LEFS) $(SPARE_LIST_FLAGS) --out $@
 
 VIEWS = $(addprefix $(VIEWS_DIR)/,vsf.gds vsf.v vsf.spef vsf.lef $(VIEW_CORNERS:%=vsf_%.lib) $(VIEW_MODES:%=vsf_%.sdc)) $(SPARE_LIST)
 
@@ -740,3 +741,48 @@ eco2-proof: $(E2_FLOW)/7_1_patch.v $(E2_DIR)/synth/$(TOP).v
 	$(E2_MAKE) equiv-final FINAL_NETLIST=$(abspath $(E2_FLOW)/7_1_patch.v)
 
 .PHONY: eco2 eco2-patch eco2-proof eco2-paths
+
+# ECO 2's own checks on 1.4's layout, run in the patched copy with the base's
+# floorplan, placement, chains and reports: the layout targets with the spare
+# check told the used spares and the marks, the masks against 1.3's GDS, the
+# scan shift through the ECO netlist on 1.3's chains, that netlist proved
+# equal to the patched RTL, the patched copy's four-state and start-state
+# runs, and the 1.4 views with the list of spares, the change list and the
+# list of changed masks
+E2_OWN_CHECKS = eco2-targets eco2-masks eco2-scan-shift eco2-equiv eco2-sim-x eco2-sim-starts eco2-handoff-check
+E2_TARGETS = FLOW_DIR=$(abspath $(S_FLOW)) PLATFORM_DIR=$(abspath $(S_DIR)/platform) \
+  TARGETS_ROUTED_DEF=$(abspath $(E2_FLOW)/7_eco.def) TARGETS_GDS=$(abspath $(E2_FLOW)/7_eco.gds) \
+  TARGETS_SPEF=$(abspath $(E2_DIR)/handoff/vsf.spef) TARGETS_DIR=$(abspath $(E2_DIR)/targets) \
+  TARGETS_SPARE_USED=$(abspath $(E2_FLOW)/used_spares.txt) TARGETS_SPARE_MARKS=$(abspath $(E2_FLOW)/reports/7_eco.marks.rpt)
+E2_VIEWS = FLOW_DIR=$(abspath $(S_FLOW)) PLATFORM_DIR=$(abspath $(S_DIR)/platform) VIEW_RESULTS=$(abspath $(E2_FLOW)) \
+  VIEW_STAGE=7_eco VIEWS_DIR=$(abspath $(E2_DIR)/handoff) VIEW_LOGS=$(abspath $(E2_FLOW)/logs) \
+  HANDOFF_CHECK_DIR=$(abspath $(E2_DIR)/handoff_check) FINAL_NETLIST=$(abspath $(E2_FLOW)/7_eco.v) \
+  SPARE_LIST_FLAGS="--used $(abspath $(E2_FLOW)/used_spares.txt)" TARGETS_SPARE_USED=$(abspath $(E2_FLOW)/used_spares.txt) \
+  TARGETS_SPARE_MARKS=$(abspath $(E2_FLOW)/reports/7_eco.marks.rpt)
+
+eco2-targets: eco2-handoff
+	$(E2_MAKE) targets $(E2_TARGETS)
+
+eco2-masks: $(E2_FLOW)/7_eco.gds
+	$(MAKE) --no-print-directory targets-masks PLATFORM_DIR=$(S_DIR)/platform TARGETS_DIR=$(E2_DIR)/targets \
+	  TARGETS_MASKS_START=$(S_FLOW)/6_final.gds TARGETS_MASKS_NEW=$(E2_FLOW)/7_eco.gds
+
+eco2-scan-shift: $(E2_FLOW)/7_eco.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(E2_FLOW)/7_eco.v SCAN_CHAINS=$(S_FLOW)/scan_chains.txt \
+	  SCAN_DIR=$(E2_DIR)/scan_shift
+
+eco2-equiv: $(E2_FLOW)/7_eco.v $(E2_DIR)/synth/$(TOP).v $(E2_SRC)/.done
+	$(E2_MAKE) equiv-final FINAL_NETLIST=$(abspath $(E2_FLOW)/7_eco.v)
+
+eco2-handoff: $(E2_FLOW)/7_eco.gds eco2-masks $(E2_SRC)/.done
+	$(E2_MAKE) handoff $(E2_VIEWS)
+	cp $(E2_FLOW)/change_list.txt $(E2_DIR)/handoff/vsf_changes.txt
+	cp $(E2_DIR)/targets/masks.rpt $(E2_DIR)/handoff/vsf_masks.txt
+
+eco2-handoff-check: eco2-handoff
+	$(E2_MAKE) handoff-check $(E2_VIEWS)
+
+signoff-eco2: eco2 eco2-handoff
+	$(call signoff_run,vsf_eco2,$(E2_OWN_CHECKS))
+
+.PHONY: $(E2_OWN_CHECKS) eco2-handoff signoff-eco2

@@ -197,6 +197,13 @@ foreach gate $gates {
 
 # the change list and the nets for the router: each changed net with the
 # pins that it gained and lost
+set handle [open $out/used_spares.txt w]
+puts $handle "# spares that ECO 2 uses: instance kind gate"
+foreach line $changes {
+  puts $handle [join [lrange $line 1 3] " "]
+}
+close $handle
+
 set handle [open $out/change_list.txt w]
 foreach line $changes {
   puts $handle $line
