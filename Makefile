@@ -262,21 +262,28 @@ FORCE:
 
 # continuous integration: bench, mutants and coverage, the flow at full size, its
 # violations and slack, equivalence, the early constraint check, and the
-# floorplan and scan targets; then the frozen DEF against release 1.0. Then,
-# side by side on pinned CPU sets, since each needs only the 1.0 database:
-# ECO 1 on the routed database (its stage, its violations and slack, the
-# patched copy's bench, mutants and coverage, and its netlist against the
-# patched RTL); speed grade 1150 through detailed routing (its violations and
-# slack, its early constraint check, its bench at 0.868 ns, its outline and
-# pins against release 1.0, and its netlist against its RTL); and the base
-# with spares of release 1.3 the same way, with its spare and scan targets.
-# Each keeps eight threads, so that its layout is the one that make builds,
-# and runs its own steps one at a time.
+# floorplan and scan targets; then the frozen DEF against release 1.0. ECO 2's
+# patched copy runs its bench, mutants and coverage beside it. Then, side by
+# side on pinned CPU sets, since each needs only the 1.0 database: ECO 1 on
+# the routed database (its stage, its violations and slack, the patched
+# copy's bench, mutants and coverage, and its netlist against the patched
+# RTL); speed grade 1150 through detailed routing (its violations and slack,
+# its early constraint check, its bench at 0.868 ns, its outline and pins
+# against release 1.0, and its netlist against its RTL); the base with spares
+# of release 1.3 the same way, with its spare and scan targets; and, once the
+# base is built, ECO 2's metal stage on it with its checks. Each keeps eight
+# threads, so that its layout is the one that make builds.
 CI_ECO1_CPUS ?= 0-3
 CI_1150_CPUS ?= 4-8
 CI_SPARES_CPUS ?= 9-14
+CI_ECO2_FUNCTION_CPUS ?= 8-14
+CI_ECO2_CPUS ?= 9-14
 
 test:
+	$(MAKE) -j2 --output-sync=recurse test-frozen test-eco2-function
+	$(MAKE) -j4 --output-sync=recurse test-eco1 test-1150 test-spares test-eco2
+
+test-frozen:
 	$(PIN) signoff run signoff/vsf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 	$(MAKE) final
 	python3 tests/ci/flow_check.py --summary $(FLOW_DIR)/reports/6_final.summary.rpt --drc $(FLOW_DIR)/reports/5_2_droute.drc.rpt
@@ -284,7 +291,13 @@ test:
 	$(PIN) signoff run signoff/vsf.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) targets-ci
 	$(MAKE) frozen-check
-	$(MAKE) -j3 --output-sync=recurse test-eco1 test-1150 test-spares
+
+# the patched copy of ECO 2 needs no layout, so its function checks run on
+# the CPUs that release 1.0's build leaves idle
+test-eco2-function:
+	$(MAKE) -j1 eco2-src
+	taskset -c $(CI_ECO2_FUNCTION_CPUS) signoff run signoff/vsf_eco2.toml --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/ci-eco2-function
 
 test-eco1:
 	$(MAKE) -j1 eco1 CPUS=$(CI_ECO1_CPUS)
@@ -301,8 +314,11 @@ test-1150:
 	taskset -c $(CI_1150_CPUS) signoff run signoff/vsf_1150.toml --only lock,design,bench,frozen --out $(BUILD)/signoff/ci-1150-function
 	$(MAKE) -j1 g1150-equiv-final CPUS=$(CI_1150_CPUS)
 
-test-spares:
+# the base of release 1.3 is built once, for its own checks and for ECO 2
+ci-spares-gds:
 	$(MAKE) -j1 spares-gds CPUS=$(CI_SPARES_CPUS)
+
+test-spares: ci-spares-gds
 	$(MAKE) -j1 spares-check
 	python3 tests/ci/flow_check.py --name vsf_1150_spares --summary $(S_FLOW)/reports/6_final.summary.rpt --drc $(S_FLOW)/reports/5_2_droute.drc.rpt
 	$(S_MAKE) -j1 targets-ci
@@ -310,11 +326,31 @@ test-spares:
 	taskset -c $(CI_SPARES_CPUS) signoff run signoff/vsf_1150_spares.toml --only lock,design,bench,frozen --out $(BUILD)/signoff/ci-spares-function
 	$(MAKE) -j1 spares-equiv-final CPUS=$(CI_SPARES_CPUS)
 
-.PHONY: test-eco1 test-1150 test-spares
+# ECO 2's metal stage on the base, then its early and frozen checks beside
+# its own checks and the netlist proof
+test-eco2: ci-spares-gds
+	$(MAKE) -j1 eco2 CPUS=$(CI_ECO2_CPUS)
+	$(MAKE) -j1 eco2-check
+	python3 tests/ci/flow_check.py --name vsf_eco2 --summary $(E2_FLOW)/reports/7_eco.summary.rpt --drc $(E2_FLOW)/reports/7_eco.drc.rpt
+	$(MAKE) -j3 --output-sync=recurse ci-eco2-early ci-eco2-frozen ci-eco2-checks
+
+ci-eco2-early:
+	taskset -c $(CI_ECO2_CPUS) signoff run signoff/vsf_eco2.toml --early $(E2_FLOW)/7_1_patch.def --out $(BUILD)/signoff/ci-eco2-early
+
+ci-eco2-frozen:
+	taskset -c $(CI_ECO2_CPUS) signoff run signoff/vsf_eco2.toml --only lock,design,bench,frozen --out $(BUILD)/signoff/ci-eco2-frozen
+
+ci-eco2-checks:
+	$(MAKE) -j1 eco2-masks CPUS=$(CI_ECO2_CPUS)
+	$(E2_MAKE) -j1 targets-spares $(E2_TARGETS)
+	$(MAKE) -j1 eco2-scan-shift CPUS=$(CI_ECO2_CPUS)
+	$(MAKE) -j1 eco2-synth eco2-equiv CPUS=$(CI_ECO2_CPUS)
+
+.PHONY: test-frozen test-eco2-function test-eco1 test-1150 ci-spares-gds test-spares test-eco2 ci-eco2-early ci-eco2-frozen ci-eco2-checks
 
 # every level from a clean checkout to GDS, the own checks and the sign-off,
-# for the frozen design, ECO 1, speed grade 1150 and the base with spares of
-# release 1.3; every check runs, and the failures are listed at the end
+# for the frozen design, ECO 1, speed grade 1150, the base with spares of
+# release 1.3 and ECO 2; every check runs, and the failures are listed at the end
 OWN_CHECKS = frozen-check targets scan-shift equiv-final sim-x sim-starts handoff-check
 ECO_OWN_CHECKS = eco1-check eco1-targets eco1-scan-shift eco1-equiv eco1-sim-x eco1-sim-starts eco1-handoff-check
 SIGNOFF_FLAGS ?=
@@ -348,8 +384,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco1 || failed="$$failed eco1"; \
 	$(MAKE) --no-print-directory signoff-1150 || failed="$$failed 1150"; \
 	$(MAKE) --no-print-directory signoff-spares || failed="$$failed spares"; \
+	$(MAKE) --no-print-directory signoff-eco2 || failed="$$failed eco2"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the four designs passed their own checks, and sign-off did not fail"
+	echo "signoff: the five designs passed their own checks, and sign-off did not fail"
 
 # a released database's final DEF is byte for byte that of its release:
 # 1.0's 6_final.def, ECO 1's 7_eco.def of release 1.1, and the grade's
@@ -358,6 +395,7 @@ FROZEN_DEF_SHA256 = eco/frozen_def.sha256
 ECO1_DEF_SHA256 = eco/eco1_def.sha256
 G1150_DEF_SHA256 = grade1150/def.sha256
 SPARES_DEF_SHA256 = spares/def.sha256
+ECO2_DEF_SHA256 = eco/eco2/def.sha256
 
 define def_check
 	@expected=$$(awk '{print $$1}' $(2)); \
@@ -717,6 +755,19 @@ $(E2_FLOW)/7_eco.gds: $(KEYS)/eco2_gds | $(E2_FLOW)/7_eco.odb
 
 eco2: $(E2_FLOW)/7_eco.gds
 
+# the changed nets on the whole die, and the used spares with them over the
+# lanes, for the run records
+E2_PICTURE = PLATFORM_DIR=$(S_DIR)/platform QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(E2_FLOW)/7_eco.def \
+  PICTURE_INSTS="$$(grep -v '^\#' $(E2_FLOW)/used_spares.txt | cut -d' ' -f1 | tr '\n' ' ')" \
+  PICTURE_NETS="$$(grep '^net ' $(E2_FLOW)/change_list.txt | cut -d' ' -f2 | grep -v '_tie$$' | tr '\n' ' ')"
+
+eco2-pictures: $(E2_FLOW)/7_eco.def
+	$(E2_PICTURE) PICTURE_PNG=$(E2_FLOW)/reports/7_eco_changes.png PICTURE_WIDTH=1000 \
+	  $(OPENROAD) -no_splash -gui eco/eco2/picture.tcl > $(E2_FLOW)/logs/7_eco_picture.log 2>&1
+	$(E2_PICTURE) PICTURE_PNG=$(E2_FLOW)/reports/7_eco_lanes.png PICTURE_WIDTH=800 PICTURE_AREA="5 60 40 135" \
+	  $(OPENROAD) -no_splash -gui eco/eco2/picture.tcl >> $(E2_FLOW)/logs/7_eco_picture.log 2>&1
+	test -s $(E2_FLOW)/reports/7_eco_changes.png && test -s $(E2_FLOW)/reports/7_eco_lanes.png
+
 # the slack of the patch's endpoints and taps, before on 1.3 and after on 1.4
 E2_TAPS = g_lane\[0\].u_lane._3366_/Y,g_lane\[1\].u_lane._3218_/Y,g_lane\[2\].u_lane._3358_/Y,g_lane\[3\].u_lane._3385_/Y,$\
   g_lane\[0\].u_lane._3362_/Y,g_lane\[0\].u_lane._3363_/Y,g_lane\[1\].u_lane._3212_/Y,g_lane\[1\].u_lane._3213_/Y,$\
@@ -740,7 +791,7 @@ eco2-paths: $(E2_FLOW)/7_eco.odb
 eco2-proof: $(E2_FLOW)/7_1_patch.v $(E2_DIR)/synth/$(TOP).v
 	$(E2_MAKE) equiv-final FINAL_NETLIST=$(abspath $(E2_FLOW)/7_1_patch.v)
 
-.PHONY: eco2 eco2-patch eco2-proof eco2-paths
+.PHONY: eco2 eco2-patch eco2-proof eco2-paths eco2-pictures
 
 # ECO 2's own checks on 1.4's layout, run in the patched copy with the base's
 # floorplan, placement, chains and reports: the layout targets with the spare
@@ -749,7 +800,7 @@ eco2-proof: $(E2_FLOW)/7_1_patch.v $(E2_DIR)/synth/$(TOP).v
 # equal to the patched RTL, the patched copy's four-state and start-state
 # runs, and the 1.4 views with the list of spares, the change list and the
 # list of changed masks
-E2_OWN_CHECKS = eco2-targets eco2-masks eco2-scan-shift eco2-equiv eco2-sim-x eco2-sim-starts eco2-handoff-check
+E2_OWN_CHECKS = eco2-check eco2-targets eco2-masks eco2-scan-shift eco2-equiv eco2-sim-x eco2-sim-starts eco2-handoff-check
 E2_TARGETS = FLOW_DIR=$(abspath $(S_FLOW)) PLATFORM_DIR=$(abspath $(S_DIR)/platform) \
   TARGETS_ROUTED_DEF=$(abspath $(E2_FLOW)/7_eco.def) TARGETS_GDS=$(abspath $(E2_FLOW)/7_eco.gds) \
   TARGETS_SPEF=$(abspath $(E2_DIR)/handoff/vsf.spef) TARGETS_DIR=$(abspath $(E2_DIR)/targets) \
@@ -759,6 +810,10 @@ E2_VIEWS = FLOW_DIR=$(abspath $(S_FLOW)) PLATFORM_DIR=$(abspath $(S_DIR)/platfor
   HANDOFF_CHECK_DIR=$(abspath $(E2_DIR)/handoff_check) FINAL_NETLIST=$(abspath $(E2_FLOW)/7_eco.v) \
   SPARE_LIST_FLAGS="--used $(abspath $(E2_FLOW)/used_spares.txt)" TARGETS_SPARE_USED=$(abspath $(E2_FLOW)/used_spares.txt) \
   TARGETS_SPARE_MARKS=$(abspath $(E2_FLOW)/reports/7_eco.marks.rpt)
+
+# the ECO's final DEF is byte for byte that of release 1.4
+eco2-check: $(E2_FLOW)/7_eco.def
+	$(call def_check,$(E2_FLOW)/7_eco.def,$(ECO2_DEF_SHA256),1.4)
 
 eco2-targets: eco2-handoff
 	$(E2_MAKE) targets $(E2_TARGETS)

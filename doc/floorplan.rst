@@ -299,3 +299,78 @@ The split of ``m_spl_tready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ready port's buffered net feeds the spill output gate's enable through an ``OR2x2`` that also feeds the spill macros' read enables. Hold repair at FF delays that shared gate for the ``ren_in`` pins, and in release 1.2 the delay also stood on the gate's enable path, the grade's worst setup path. ``spares/ready_split.tcl`` runs after the port buffers are placed: it finds the gates from the port's buffered net to the gate's ``ENA`` pin by query, and gives every shared gate on the way a copy that feeds the enable alone. Hold repair then delays the ``ren_in`` branch without the enable branch.
+
+Metal-only ECO 2 (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes the function by rewiring six spare gates of release 1.3 and routing the changed nets on M2 to M4. Every cell of 1.3 keeps its master, name and place, fill included, and V4 to M7 do not change. ``eco/eco2/patch.txt`` lists the gates at gate level on the netlist of 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - spare
+     - inputs
+     - drives
+   * - lane 0 noise
+     - ``spare_74_ao210`` (``AO21x1``)
+     - flag bits 6 and 7 in true polarity, lane 0's zero-flag detect
+     - the clip OR's input that the detect drove
+   * - lane 1 noise
+     - ``spare_88_ao210``
+     - the same for lane 1
+     - the same for lane 1
+   * - lane 2 noise
+     - ``spare_50_ao210``
+     - the same for lane 2
+     - the same for lane 2
+   * - lane 3 noise
+     - ``spare_43_ao210``
+     - the same for lane 3
+     - the same for lane 3
+   * - revision decode
+     - ``spare_1_nor20`` (``NOR2x1``)
+     - word not 0 (``u_apb_regs._0457_``), the snapshot's load (``net8363``)
+     - the revision term
+   * - revision bit
+     - ``spare_1_ao210`` (``AO21x1``)
+     - the decode, the read data term's load enable (``u_apb_regs._0835_``), the old D of ``prdata_q[8]``
+     - ``prdata_q[8]``'s D
+
+Each lane's keep decision at stage 4 is an ``OR5`` or ``OR4`` of clip reasons, one of them the zero-flag detect, an ``AND5`` of the eight flag registers' ``QN``. The noise term joins that early input as ``AO21(f6, f7, zero)``, where ``f6`` and ``f7`` are the inverters that already feed ``flags[3]``, so the box test's path keeps its gates and one gate a lane replaces the plan's ``NOR2`` and ``OR2``. The revision bit takes 1 only when the register loads an ``ID`` read: the netlist keeps the decode (word not 0), the snapshot's load and its complement, and the load enable of the read data term as nets, so the qualified term takes two gates rather than about nine.
+
+The patch stage takes, for each gate, the free spare of its kind nearest to its nets, each net counted at its nearest pin. ``spare_59_ao210`` is left out: its ``A2`` and ``B`` pins lie under its cluster's tie wire, which stays, and the router reached both on one M2 track with an end-of-line violation between them, for lane 0 and for lane 1 alike (run eco2-1).
+
+The nets' layers in 1.3's DEF decided how each is wired:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - layers in 1.3
+     - ECO 2
+   * - ``f6``, ``f7`` of each lane (eight nets)
+     - M1 to M3, lane 3's to M4
+     - keep their wiring, gain a branch
+   * - lane 0's zero-flag detect
+     - M1 to M5, with its only run between the two ends on M5
+     - the branch to the clip OR cut back to the ``VIA45``, the M5 run kept as a stub, a branch to the new gate
+   * - lanes 1 to 3's zero-flag detects
+     - M1 to M4
+     - routed whole, since no wire was left that serves a kept pin
+   * - word not 0, snapshot load
+     - M1 to M5
+     - keep their wiring, gain a branch
+   * - read data load enable
+     - M1 to M6
+     - keeps its wiring, gains a branch
+   * - old D of ``prdata_q[8]``
+     - M1 to M3
+     - routed whole
+   * - the five used clusters' tie nets
+     - M1 to M3
+     - the branches to the used inputs cut back
+
+The flag registers' own ``QN`` nets were the plan's taps. Lane 0's bit 6 ``QN`` reaches M4, and the inverters' outputs are shorter, so the taps are the inverters' outputs.
+
+The router's ECO mode moves neighbours, so the new wiring is routed in a scratch layout made from the patched DEF (``eco/eco2/route_prep.py``). Every net that keeps wiring becomes a special net of the same name, pins included, with its wires as special wires that the router holds. A net that gains a load gets a scratch net from the new pin to a terminal cut out of one of its own M2 to M4 wires, clear of vias and ends, on a track of the layer above or below, so that a via can land on it. ``eco/eco2/route.tcl`` routes only the new nets and the branches on M2 to M4, and ``eco/eco2/splice.py`` puts their wiring into the patched DEF: a routed net takes its new wiring, a branched net keeps its wires and adds its branch, without the stub and patches that the router put on the terminal, which lie inside the net's own wire. The splice fails if the new wiring uses a layer above M4 or V3, or if a changed net's pins are not on one piece of metal. The final stage reads the spliced DEF, sets the marks of every spare gate, tie cell and tie net again, writes the database, runs the router's own check on the whole layout and extracts the parasitics.

@@ -12,8 +12,14 @@ if {[catch {
   foreach group {Layers/* Nets/* Instances/* {Shape Types/*}} {
     gui::set_display_controls $group visible true
   }
-  foreach option {Nets/* Instances/StdCells/* Instances/Physical/* Layers/M5 Layers/M6 Layers/M7 Layers/V4 Layers/V5 Layers/V6} {
+  foreach option {Nets/* Layers/M5 Layers/M6 Layers/M7 Layers/V4 Layers/V5 Layers/V6} {
     gui::set_display_controls $option visible false
+  }
+  # the whole die shows the changed nets alone, a close-up the cells too
+  if {![info exists ::env(PICTURE_AREA)]} {
+    foreach option {Instances/StdCells/* Instances/Physical/*} {
+      gui::set_display_controls $option visible false
+    }
   }
 
   set block [ord::get_db_block]

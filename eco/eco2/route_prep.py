@@ -250,6 +250,8 @@ def main():
                 sys.exit(f"route_prep: {name} loses a load and has a port; the pruning does not handle ports")
             pin_shapes += layout.pin_shapes(inst, pin, LEF)
         held_layers = sorted({layer for e in elements for layer in e.layers() if e.held()})
+        base_layers = sorted({layer for e in elements for layer in e.layers()}, key=lambda l: (len(l), l))
+        print(f"route_prep: layers of {name} in the start: {' '.join(base_layers) or 'none'}")
         if change["status"] == "new":
             plan[name] = {"action": "route", "reason": "new net"}
             route_nets.append((name, pins, None))
