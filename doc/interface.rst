@@ -192,7 +192,7 @@ Each point is mapped per axis with the applied configuration:
 * ``d = p - ORIGIN`` as a 17-bit signed value,
 * ``v = (d * SCALE) >>> 8`` with ``SCALE`` unsigned Q8.8 and an arithmetic shift.
 
-The point is kept when ``BOX_MIN <= v <= BOX_MAX`` on all three axes, with the box bounds taken as unsigned 14-bit values and ``v`` as a signed value, so a negative ``v`` is always clipped. A clipped point is counted in ``COUNT_CLIPPED`` and has no other effect. From ECO 1 on, a present point whose eight return flags are all zero is clipped in the same way, whatever its coordinates, because the sensor marks a measurement that found no return so. Such a point counts in ``COUNT_POINTS`` and ``COUNT_CLIPPED`` only, so it neither forms nor joins a voxel, and a kept point of the same code in the same beat merges without its intensity, count or flags. Release 1.0 does not have this rule and keeps such a point like any other. Release 1.1 has it. A kept point's voxel index on each axis is ``v[13:0]``, and its code interleaves the three indices: x index bit ``k`` goes to code bit ``3k``, y to ``3k+1`` and z to ``3k+2``.
+The point is kept when ``BOX_MIN <= v <= BOX_MAX`` on all three axes, with the box bounds taken as unsigned 14-bit values and ``v`` as a signed value, so a negative ``v`` is always clipped. A clipped point is counted in ``COUNT_CLIPPED`` and has no other effect. From ECO 1 on, a present point whose eight return flags are all zero is clipped in the same way, whatever its coordinates, because the sensor marks a measurement that found no return so. Such a point counts in ``COUNT_POINTS`` and ``COUNT_CLIPPED`` only, so it neither forms nor joins a voxel, and a kept point of the same code in the same beat merges without its intensity, count or flags. Release 1.0 does not have this rule and keeps such a point like any other. Releases 1.1 to 1.4 have it. From ECO 2 on, a present point whose return flags have bits 7 and 6 both set is clipped in the same way, whatever its other flag bits and coordinates, because the sensor sets both bits on a return that its own filter classed as noise (rain, dust or blooming, for example). It counts as a point without a return does, and a point with only one of the two bits set is kept as before. Release 1.4 has this rule. Releases 1.0 to 1.3 keep such a point like any other. A kept point's voxel index on each axis is ``v[13:0]``, and its code interleaves the three indices: x index bit ``k`` goes to code bit ``3k``, y to ``3k+1`` and z to ``3k+2``.
 
 Accumulation
 ------------
@@ -255,7 +255,7 @@ Registers are 32 bits wide at word addresses. Configuration registers are shadow
    * - 0x000
      - ``ID``
      - read
-     - [7:0] ``WINDOW_DEPTH``, [31:16] 0x5646
+     - [7:0] ``WINDOW_DEPTH``, [15:8] ``REVISION``, [31:16] 0x5646
      -
      -
    * - 0x004
@@ -378,6 +378,8 @@ Registers are 32 bits wide at word addresses. Configuration registers are shadow
      - ``m_vox_tlast`` beats sent
      - 0
      -
+
+Software tells the releases apart by ``REVISION``, which reads 0 on releases 1.0 to 1.3 and 1 on release 1.4. It behaves as the rest of ``ID`` in reset, during reset and on errors.
 
 The six counters are 32 bits, wrap, and are cleared by a core reset. They are kept in the core and read through a snapshot. A read of ``COUNT_POINTS`` takes a new snapshot of all six counters by a handshake with the core, with ``apb_pready`` low until the snapshot has arrived, and returns its first value. The other five counter registers return the values of the last snapshot, so software reads ``COUNT_POINTS`` first.
 

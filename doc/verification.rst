@@ -364,3 +364,35 @@ Each case is judged by the model and the counters, and the directed ones also by
 On the patched copy, sign-off's bench, coverage and mutant checks pass with the kit's bars (run eco1-2): the workload gives 3.441 points a cycle with a spill share of 0.980, as in 1.0, and the mutant check leaves the four survivors of 1.0 above and no other. The back-pressure, scan and aging cases of ``no_return_load`` are judged by the model and the counters only.
 
 The Interface specification (section Frame end) keeps ``s_pts_tready`` low until both ``tlast`` beats of a frame have left, so a frame that arrives behind held entries waits at the input until the window has drained. ``no_return_window`` checks that the beat is offered while the entries are held and taken only after the drain. Whether the entries are in the window or already in the output register is inferred from the window's rate of four voxels a cycle and its ``EMIT_LEVEL`` rule, and cannot be seen at the ports. On a copy of the patched sources with the RTL of 1.0, ``window,no_return_window`` failed with 69 errors, all in ``no_return_window``: each frame behind the held entries sent voxels for its points with no return, and ``COUNT_CLIPPED`` did not grow. The rest of ``window`` passed there. In a scratch copy of the bench, two codes more than ``EMIT_LEVEL`` made the placement checks fail with voxels sent before the ``tlast`` beat, and a pause of three cycles before the next frame's first beat made them fail with the beat not offered on the edge after it. The check that the next frame's first beat waits for both ``tlast`` beats was not seen to fail, because it would take a faulty copy of the RTL.
+
+
+ECO 2
+-----
+
+ECO 2 clips a point whose return flags have bits 7 and 6 both set (noise) and sets ``REVISION`` (``ID[15:8]``) to 1 (Interface specification, Voxelization and Registers). Its bench and model are ``eco/eco2/bench.patch`` and ``eco/eco2/model.patch``, which ``make eco2-src`` applies after the patches of ECO 1, the grade and the base of 1.3, and the sign-off configuration of release 1.4 runs the bench from that copy. The generators of ECO 1 take the kind of clipping flags as a setting, so the cases of no return run again with noise flags, 0xC0 with random low bits. Every run expects ``REVISION`` 1 in the ``ID`` read after its first reset. The new cases ride on four of the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+   * - ``banks,no_return,noise``
+     - The cases of ``no_return`` again with noise points in place of the points of no return: alone in each lane, beside three kept points and in all four lanes of a beat, for all 16 lane masks beside kept points of the same code, at ``MIN_COUNT`` 2, frames of noise only (with partial ``tkeep`` groups, of one ``tlast`` beat, and outside the box), and the lane and merge cases at ``EMIT_LEVEL`` 4 with both outputs ready 30% of the time. Then every flag byte in every lane, each point with a code of its own, so that 0x80, 0x40, 0x7F and 0xBF must each give a voxel of one point and every byte from 0xC0 up must give none. Every mix of kept, no-return and noise points of one code in a beat (81 beats, clipped points of intensity 255 against kept ones of 20 or less). Two frames back to back whose ``tlast`` beat and first beat hold kept and noise points of the same four codes, each frame judged by its own voxels. These three again at ``EMIT_LEVEL`` 4 with both outputs ready 30% of the time, and the flag bytes with both outputs stalled for 2,000 cycles in mid-frame.
+   * - ``window,no_return_window,noise_window``
+     - The frames behind held window entries of ``no_return_window`` again with noise points.
+   * - ``reset,no_return_load,noise_load``
+     - The cases of ``no_return_load`` twice more, with noise points and with either kind at random: points queued during a core reset, clustered and descending traffic under 30% and 40% ready with a 3,000-cycle stall of both outputs, the scan at 50% ready, and a frame with aging on.
+   * - ``config,revision``
+     - ``ID`` read first after an APB reset, a core reset and both, with the bus idle at a non-zero address. During a core reset, and after a ``COUNT_POINTS`` read refused there. Set up in an APB reset, where it must end on the sixth edge after ``presetn`` rises. After refused writes of 0xFFFFFFFF and 0, at byte addresses 1 to 3, after 1 to 16 idle cycles with ``apb_paddr`` at 0, after ``COUNT_POINTS`` reads with and without such idle cycles, and while a frame runs. ``MIN_COUNT``, ``STATUS``, ``BOX_X`` and ``COUNT_CLIPPED`` read after idle cycles at address 0 must keep their values. Every ``ID`` read must give exactly 0x5646 in [31:16], 1 in [15:8] and ``WINDOW_DEPTH`` in [7:0].
+   * - ``random``
+     - One present point in sixteen has flags that clip it, drawn from the source of ECO 1, now half with no return and half noise. The run fails if either kind is missing.
+   * - ``workload``
+     - Fails if any of its points is clipped by its flags.
+
+Each directed case is judged by the model and the counters, and also by the exact voxel of each code and the growth of ``COUNT_CLIPPED`` and ``COUNT_DROPPED``. On the patched copy, sign-off's bench, coverage and mutant checks pass (run eco2-3). The twelve runs take 8.3 s together, the workload gives 3.441 points a cycle with a spill share of 0.980, coverage stays at 926 of 926 lines and 335 of 335 branches, and the mutant check catches 28 of 30 and 18 of 20 and leaves the four survivors of 1.0 above. No mutant of that draw falls on the noise term or on ``REVISION``.
+
+On the RTL of release 1.3 every run of this bench fails (run eco2-4): each on the ``ID`` read after its first reset, ``config,revision`` on its 30 ``ID`` reads, and the runs with noise points on their voxels and counters as well, ``banks`` with 1,132 errors, ``window`` with 70, ``reset`` with 1,850 and the three ``random`` seeds with 25, 17 and 24. On 1.3's final netlist, sign-off's gate-level check ran the same bench from three random starts and from all ones, and every run failed from every start with the same counts. In scratch copies of the patched RTL, noise clipped in lane 0 only, bit 7 alone clipping, and a noise point counted but still merged each made ``banks``, ``window``, ``reset`` and all three ``random`` seeds fail, and ``REVISION`` at 0 made all twelve runs fail (run eco2-5). So did a revision bit kept in a flip-flop that an idle cycle at address 0 sets, whether it follows the idle address or holds until the APB reset, because every run reads ``ID`` first after a reset with the bus idle elsewhere, and ``config,revision`` reads it after each reset, after ``COUNT_POINTS`` reads and while a frame runs.
+
+In the netlist the revision bit is one more term in the D input of ``prdata_q[8]``, qualified by the register's own load enable, because the read data is held between accesses (Floorplan, Metal-only ECO 2). With the term unqualified, an idle bus with ``apb_paddr`` at 0 sets the bit. This fault was built into a scratch copy of the RTL as a set of ``prdata_q[8]`` whenever the address decodes to ``ID``, and all twelve runs passed on it (run eco2-5). The register is loaded again in the setup phase of every access, so the bit set on the idle bus is gone before any ``apb_pready``, and the Interface specification gives ``apb_prdata`` no value between accesses. The bench cannot see this fault, which is left to the equivalence proof of the netlist against the RTL.
+
+``make eco2-sim-x`` and ``make eco2-sim-starts`` pass on the patched copy, and ``make eco2-model`` passes its six hand-worked files (run eco2-6). The four-state run is ``reset`` alone, as for 1.0 and ECO 1, so no noise case runs in four states. No hand-worked model file was added for the noise rule, as none was for ECO 1. The rule is one term in the model, and the directed cases judge every flag byte against exact voxels.

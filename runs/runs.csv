@@ -50,3 +50,7 @@ spares-3,6_final,release 1.3 base with spare flip-flops on their partners' leave
 release-4,6_final,release 1.3 base with spare flip-flops on their partners' leaves,21.2,0.0,9.9,0,0,20458,release run of 9235c83 (release 1.3): SIGNOFF FAIL on the router rules tool item alone; 29 passed; record 34 of 34
 routing-2,6_final,1.0 ECO 1 and grade 1150,,,,,,,router check alone with signoff 1.6d on each: rules stops at DRT-0233 as before; the other five items pass
 signoff-7,6_final,release 1.3 base with spare flip-flops on their partners' leaves,21.2,0.0,9.9,0,0,20458,make final signoff-spares at 9235c83 from a clean clone in 4543 s: SIGNOFF OPEN with the router tool item alone; every own check passed; DEF byte for byte; the whole make signoff not run
+eco2-3,,ECO 2 patched copy (RTL model and bench),,,,,,,sign-off bench coverage and mutants on the patched copy: 12 runs pass in 8.3 s; 3.441 points a cycle; 926 of 926 lines and 335 of 335 branches; 28 of 30 and 18 of 20 mutants caught; the four survivors of 1.0
+eco2-4,,release 1.3 RTL and final netlist with the bench of ECO 2,,,,,,,every run fails on the RTL and on the netlist from four starts: REVISION in all twelve; 1132 errors in banks; 70 in window; 1850 in reset; 17 to 25 in each random seed
+eco2-5,,ECO 2 RTL with faults in scratch copies,,,,,,,noise in lane 0 only; bit 7 alone; noise merged; REVISION 0; two idle-bus revision flip-flops: each fails some run; the unqualified revision term in prdata_q[8] passes all twelve
+eco2-6,,ECO 2 patched copy (RTL model and bench),,,,,,,make eco2-model eco2-sim-x eco2-sim-starts: six model files; four-state reset run; 36 of 36 start-state runs; all pass
