@@ -396,3 +396,14 @@ On the RTL of release 1.3 every run of this bench fails (run eco2-4): each on th
 In the netlist the revision bit is one more term in the D input of ``prdata_q[8]``, qualified by the register's own load enable, because the read data is held between accesses (Floorplan, Metal-only ECO 2). With the term unqualified, an idle bus with ``apb_paddr`` at 0 sets the bit. This fault was built into a scratch copy of the RTL as a set of ``prdata_q[8]`` whenever the address decodes to ``ID``, and all twelve runs passed on it (run eco2-5). The register is loaded again in the setup phase of every access, so the bit set on the idle bus is gone before any ``apb_pready``, and the Interface specification gives ``apb_prdata`` no value between accesses. The bench cannot see this fault, which is left to the equivalence proof of the netlist against the RTL.
 
 ``make eco2-sim-x`` and ``make eco2-sim-starts`` pass on the patched copy, and ``make eco2-model`` passes its six hand-worked files (run eco2-6). The four-state run is ``reset`` alone, as for 1.0 and ECO 1, so no noise case runs in four states. No hand-worked model file was added for the noise rule, as none was for ECO 1. The rule is one term in the model, and the directed cases judge every flag byte against exact voxels.
+
+Own checks of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is judged by the checks of 1.3 on its own layout, run in the patched copy with the base's floorplan, placement, scan chains and reports (``make signoff-eco2`` runs them all before its sign-off), and by three more:
+
+* The splice (``eco/eco2/splice.py``) fails if the new wiring of any net uses a layer above M4 or a via above V3, or if a changed net's pins do not lie on one piece of metal. It failed as it should on a tie net whose pruning had cut the wire to a spare flip-flop's ``D`` pin, which has an M2 shape (run eco2-1).
+* The mask comparison (``make eco2-masks``, ``tests/targets/gds_masks.py``) compares the GDS of 1.4 with that of 1.3 layer by layer with KLayout's XOR, and passes only if M1, V1, M2, V2, M3, V3 and M4 alone differ, every cell of 1.3 is drawn at its place, and every layer has a name. It lists the masks that differ, which the views hand off as ``vsf_masks.txt``, and notes for each M1 difference whether a V1 lands on it. ``make targets-masks-bad`` builds copies of 1.3's GDS with one fault each: an M5 rectangle added, a V4 cut removed, a text added on M4's label layer, an inverter moved by one site, an unnamed layer, a renamed top cell and a truncated file each fail, and an added M3 rectangle, a widened M1 landing and an identical copy pass with the masks that they change.
+* The spare check, told the used spares (``used_spares.txt`` of the patch stage) and the final stage's report of dont_touch marks, lists each used spare with its nets and requires it to stand as a fixed cell of its planned master and place, exempts it alone from the tied-input and open-output rules, and requires every spare gate, tie cell and tie net to carry its mark. The spare flip-flops carry none, as in 1.3. ``make targets-spares-bad`` adds cases with a used spare missing or moved, a rewired spare not listed, an unused spare untied and a mark cleared or missing, and each fails.
+
+On the layout of run eco2-2 all of them pass, with the scan shift through the nine chains of 1.3 on the ECO netlist and the proof of that netlist against the patched RTL. The proof is not equivalent for 1.3's final netlist and for a scratch patch whose revision term is not qualified by the read's load enable (run eco2-2).

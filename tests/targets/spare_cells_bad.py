@@ -17,6 +17,16 @@ def run(arguments, def_file, floorplan, spare_list, used=None, marks=None):
                "--spares-report", arguments.spares_report, "--floorplan-report", str(floorplan)]
     for lef in arguments.lef:
         command += ["--lef", lef]
+    if spare_list and used:
+        # a list handed off with used spares names each spare's use
+        gates = {}
+        for line in pathlib.Path(used).read_text().splitlines():
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                gates[words[0]] = words[2] if len(words) > 2 else "used"
+        rows = [line if line.startswith("#") or not line.strip() else f"{line} {gates.get(line.split()[0], 'free')}"
+                for line in pathlib.Path(spare_list).read_text().splitlines()]
+        spare_list = write(pathlib.Path(str(used) + ".list"), rows)
     if spare_list:
         command += ["--list", str(spare_list)]
     if used:
