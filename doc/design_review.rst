@@ -146,12 +146,12 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Holding M1 fails the frozen check at the first spare used, because a new ``VIA12`` at an open spare pin counts as a change on M1, and ECO 1 saw its changes reach M1 to M6 with every layer held.
      - serious
      - ECO 2 holds V4, M5, V5, M6, V6 and M7 only. M1 may change by via landings, and the comparison of the GDS with 1.3's says whether the M1 mask differs.
-     - sign-off frozen on ECO 2 (13 of 13 items, layers V4 to M7 unchanged); the mask comparison, which finds M1 unchanged and M2, V1, V2, M3, V3 and M4 changed (run eco2-2)
+     - sign-off frozen on ECO 2 (13 of 13 items, layers V4 to M7 unchanged, run eco2-7); the mask comparison, which finds M1 unchanged and M2, V1, V2, M3, V3 and M4 changed (run eco2-2)
    * - DR-28
      - Rerouting a changed net whole loses its wiring on the held layers. About a third of the base's signal wire is on M5 to M7, and lane 0's zero-flag net runs on M5 between its two ends.
      - serious
      - The layers of every candidate net were listed from 1.3's DEF before the insertion points were fixed (Floorplan, Metal-only ECO 2). A net that keeps its driver keeps its wiring and gets only a branch from one of its own M2 to M4 wires. A net that lost a load has the branch that served only that load cut back, never on a held layer, so lane 0's zero-flag net keeps its M5 run as a stub. Only nets left with no wire that serves a kept pin are routed whole, all of them on M2 to M4 before.
-     - sign-off frozen on ECO 2; the splice's layer and connection check (10 nets routed whole, 12 branched, 5 cut back, every pin joined); ``check_drc`` 0 violations on the final database (run eco2-2)
+     - sign-off frozen on ECO 2 (run eco2-7); the splice's layer and connection check (10 nets routed whole, 12 branched, 5 cut back, every pin joined) and ``check_drc``, 0 violations on the final database (run eco2-2)
    * - DR-29
      - CI passes 30 minutes if ECO 2 runs after the base: 334 s are in hand, and the patched copy's function checks took 791 s on four CPUs for ECO 1 (run eco1-2).
      - serious
@@ -166,7 +166,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - An unqualified revision OR fails equivalence: the read data register holds its value between accesses, so ORing the ``ID`` decode into its D sets bit 8 on an idle bus with ``apb_paddr`` at 0, where the RTL holds it. A decode built from spares takes about nine gates.
      - minor
      - The netlist keeps the decode as a net (word not 0) and the snapshot's load as a net and its complement, so the revision term is two spare gates: ``NOR2`` (word not 0, snapshot load) into an ``AO21`` with the read data term's load enable, ORed into the old D.
-     - the proof of the patched and the final netlist against the patched RTL (run eco2-2); the bench's ``ID`` reads after reset, after an idle bus at address 0 and after a ``COUNT_POINTS`` read (Verification, ECO 2)
+     - the proof of the patched and the final netlist against the patched RTL, which is not equivalent for a scratch patch with the term unqualified (``apb_prdata[8]``, run eco2-2); ``config,revision``, whose ``ID`` reads after reset, after an idle bus at address 0 and after a ``COUNT_POINTS`` read pass (run eco2-3), though the bench cannot see the unqualified term, since ``apb_prdata`` has no defined value between accesses (run eco2-5)
 
 Second review
 -------------

@@ -58,6 +58,16 @@ Its views come from ``build/spares/flow/6_final`` by ``make spares-handoff`` int
 
 A metal-only fix on release 1.3 uses the spares in this way. The fix is made on the base's routed database: each spare gate that it uses has the tie connections of the inputs it needs cut and new wires to its inputs and output, and a spare flip-flop takes its ``D`` from the fix and keeps its clock, scan enable and chain. The layers that change are those of the signal wires and their vias, V1 and M2 to M7 with V2 to V6. Everything below V1 stays as the base has it: the cells, their places and their own layers up to M1, the fill and decap cells, and the supply rails. The supply straps on M5 to M7 and the clock trunk stay too. The fix's sign-off configuration then holds the base with a ``[frozen]`` table that starts from the base's final DEF and keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``base_layers``, so that no cell of the base is added, removed or moved and the base layers are those of 1.3; a layer that the fix does not touch at all can be listed under ``layers`` as well. A fix that needs more than the spares near it, or a new cell, is not metal-only and needs new base masks.
 
+Release 1.4 is ECO 2, made in metal alone on release 1.3 (Floorplan, Metal-only ECO 2). It has the clocks, ports, pins, pin order, outline, feed points, cells, placement and clock tree of 1.3, and V4 to M7 are those of 1.3 (sign-off's frozen check, run eco2-7), so it takes the place of 1.3 on the chip. What the chip sees differently:
+
+* The function: a present point whose return flags have bits 7 and 6 both set is clipped like a point without a return (Interface specification, Voxelization), and ``ID[15:8]`` reads 1, the new ``REVISION`` field, where 1.0 to 1.3 read 0. Software tells the releases apart by it.
+* The masks to order: M2, V1, V2, M3, V3 and M4 are new; every other mask, M1 included, is that of 1.3 (``vsf_masks.txt`` among the views, run eco2-2).
+* The Liberty timing: the cells and the clock tree are those of 1.3, so ``clk`` arrives at the registers as in 1.3 (insertion 342.5 ps and skew 34.6 ps at SS), and the changed nets lie inside the block. The port paths move by less than a picosecond (``m_spl_tvalid`` +62.0 ps at SS against +62.9 ps), and each corner's view reads back within 2.34 ps of the block (run eco2-2). A top timed with 1.3 is timed again with the 1.4 views.
+* The power and drop: 123.4 mW at TT on the workload, and a drop from the feed points of 2.33% on VDD and 2.86% on VSS, as 1.3 (run eco2-7). The six used spares now switch with their nets.
+* The list of spares marks the six used ones with the gate that each now is, and the change list (``vsf_changes.txt``) names each used spare with its inputs and output and each net added or changed.
+
+Its views come from ``build/eco2/flow/7_eco`` by ``make eco2-handoff`` into ``build/eco2/handoff``, and ``make eco2-handoff-check`` checks them with the top clocked at 0.868 ns. ECO 2 used six of the 1,428 spare gates, in five of the 102 clusters (``spare_1``, ``spare_43``, ``spare_50``, ``spare_74`` and ``spare_88``); the other spares stay tied and open for a later fix.
+
 Clocks
 ------
 
