@@ -76,6 +76,27 @@ Figures against release 1.3 (run spares-3):
    * - DRC markers outside the stock rules
      - 0
      - 0
+   * - router markers
+     - 0 (the flow's detailed route)
+     - 0 (``check_drc`` on the whole final database, run eco2-2)
+   * - ``clk`` insertion and skew at SS (own check)
+     - 342.5 ps, 34.6 ps
+     - 342.5 ps, 34.6 ps (run eco2-2)
+   * - lane 0 to 3 ``out_valid`` setup at SS (flow's timer)
+     - +111.0, +149.5, +149.6, +128.8 ps
+     - +107.6, +149.5, +149.6, +128.5 ps (run eco2-2)
+   * - ``prdata_q[8]`` setup and hold (flow's timer)
+     - +702.8 ps at SS, +61.6 ps at FF
+     - +669.7 ps at SS, +76.1 ps at FF (run eco2-2)
+   * - spares used
+     - none of 1,632
+     - 6: five ``AO21x1`` and a ``NOR2x1``
+   * - cells added, removed, resized, moved; nets rerouted
+     - not an ECO
+     - 0, 0, 0, 0; 27
+   * - masks changed against 1.3
+     - not a metal-only release
+     - M2, V1, V2, M3, V3, M4 (run eco2-2)
    * - logic cells counted by sign-off, cells of files.synth
      - 84,142 of 85,222
      - 84,343 of 84,956, the resynthesized patched RTL
