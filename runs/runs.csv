@@ -54,3 +54,6 @@ eco2-3,,ECO 2 patched copy (RTL model and bench),,,,,,,sign-off bench coverage a
 eco2-4,,release 1.3 RTL and final netlist with the bench of ECO 2,,,,,,,every run fails on the RTL and on the netlist from four starts: REVISION in all twelve; 1132 errors in banks; 70 in window; 1850 in reset; 17 to 25 in each random seed
 eco2-5,,ECO 2 RTL with faults in scratch copies,,,,,,,noise in lane 0 only; bit 7 alone; noise merged; REVISION 0; two idle-bus revision flip-flops: each fails some run; the unqualified revision term in prdata_q[8] passes all twelve
 eco2-6,,ECO 2 patched copy (RTL model and bench),,,,,,,make eco2-model eco2-sim-x eco2-sim-starts: six model files; four-state reset run; 36 of 36 start-state runs; all pass
+eco2-1,7_eco,release 1.4 ECO 2 metal stage on 1.3,,,,,,,scratch route brought to a clean splice: one held net gave 955910 markers; terminals without access; spare_59_ao210 left out for an end-of-line pair; tie nets cut by overlap left opens; check_drc 0 at the end with 5 dead ends on lane 0's M5 stub
+eco2-2,7_eco,release 1.4 ECO 2 metal stage on 1.3,12.4,0.0,10.1,0,0,20458,flow timer; check_drc 0; patch endpoints within 3.4 ps of 1.3; masks M2 V1 V2 M3 V3 M4; every own check passed; DEF eecbb5f3...6756
+eco2-7,7_eco,release 1.4 ECO 2 metal stage on 1.3,20.2,0.0,9.9,0,0,20458,sign-off in two --only parts on the development build: every check passed but the router rules tool item; drop 2.33% and 2.86%; 123.4 mW; frozen 13 of 13; 27 nets rerouted
