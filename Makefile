@@ -343,7 +343,7 @@ ci-eco2-frozen:
 ci-eco2-checks:
 	$(MAKE) -j1 eco2-masks CPUS=$(CI_ECO2_CPUS)
 	$(E2_MAKE) -j1 targets-spares $(E2_TARGETS)
-	$(MAKE) -j1 eco2-scan-shift CPUS=$(CI_ECO2_CPUS)
+	$(MAKE) -j1 eco2-scan-shift eco2-gates-x CPUS=$(CI_ECO2_CPUS)
 	$(MAKE) -j1 eco2-synth eco2-equiv CPUS=$(CI_ECO2_CPUS)
 
 .PHONY: test-frozen test-eco2-function test-eco1 test-1150 ci-spares-gds test-spares test-eco2 ci-eco2-early ci-eco2-frozen ci-eco2-checks
@@ -800,7 +800,7 @@ eco2-proof: $(E2_FLOW)/7_1_patch.v $(E2_DIR)/synth/$(TOP).v
 # equal to the patched RTL, the patched copy's four-state and start-state
 # runs, and the 1.4 views with the list of spares, the change list and the
 # list of changed masks
-E2_OWN_CHECKS = eco2-check eco2-targets eco2-masks eco2-scan-shift eco2-equiv eco2-sim-x eco2-sim-starts eco2-handoff-check
+E2_OWN_CHECKS = eco2-check eco2-targets eco2-masks eco2-scan-shift eco2-gates-x eco2-equiv eco2-sim-x eco2-sim-starts eco2-handoff-check
 E2_TARGETS = FLOW_DIR=$(abspath $(S_FLOW)) PLATFORM_DIR=$(abspath $(S_DIR)/platform) \
   TARGETS_ROUTED_DEF=$(abspath $(E2_FLOW)/7_eco.def) TARGETS_GDS=$(abspath $(E2_FLOW)/7_eco.gds) \
   TARGETS_SPEF=$(abspath $(E2_DIR)/handoff/vsf.spef) TARGETS_DIR=$(abspath $(E2_DIR)/targets) \
@@ -828,6 +828,15 @@ eco2-scan-shift: $(E2_FLOW)/7_eco.v
 
 eco2-equiv: $(E2_FLOW)/7_eco.v $(E2_DIR)/synth/$(TOP).v $(E2_SRC)/.done
 	$(E2_MAKE) equiv-final FINAL_NETLIST=$(abspath $(E2_FLOW)/7_eco.v)
+
+# the four-state reset run of the patched bench on the ECO netlist, with the
+# cells and clock gates that the scan shift models
+eco2-gates-x: eco2-scan-shift $(E2_SRC)/.done
+	@cd $(E2_SRC) && $(PIN) $(SIM_GATES) $(POPPY_FLAGS) $(abspath $(E2_DIR)/scan_shift/cells.v) \
+	  $(abspath $(E2_DIR)/scan_shift/extra_cells.v) $(abspath $(E2_FLOW)/7_eco.v) sim/fakeregfile_128x64.sv $(SIM_BENCH) \
+	  $(SIM_X_RUN) +period_ns=$(G_PERIOD_NS) > $(abspath $(E2_DIR)/gates_x.log) 2>&1; status=$$?; \
+	if [ $$status = 0 ] && $(call sim_judge,$(abspath $(E2_DIR)/gates_x.log)); then echo "four-state run on the ECO netlist PASS"; \
+	else echo "four-state run on the ECO netlist FAIL (exit $$status)"; grep -m 5 'ERROR' $(abspath $(E2_DIR)/gates_x.log); exit 1; fi
 
 eco2-handoff: $(E2_FLOW)/7_eco.gds eco2-masks $(E2_SRC)/.done
 	$(E2_MAKE) handoff $(E2_VIEWS)

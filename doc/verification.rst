@@ -406,4 +406,4 @@ Release 1.4 is judged by the checks of 1.3 on its own layout, run in the patched
 * The mask comparison (``make eco2-masks``, ``tests/targets/gds_masks.py``) compares the GDS of 1.4 with that of 1.3 layer by layer with KLayout's XOR, and passes only if M1, V1, M2, V2, M3, V3 and M4 alone differ, every cell of 1.3 is drawn at its place, and every layer has a name. It lists the masks that differ, which the views hand off as ``vsf_masks.txt``, and notes for each M1 difference whether a V1 lands on it. ``make targets-masks-bad`` builds copies of 1.3's GDS with one fault each: an M5 rectangle added, a V4 cut removed, a text added on M4's label layer, an inverter moved by one site, an unnamed layer, a renamed top cell and a truncated file each fail, and an added M3 rectangle, a widened M1 landing and an identical copy pass with the masks that they change.
 * The spare check, told the used spares (``used_spares.txt`` of the patch stage) and the final stage's report of dont_touch marks, lists each used spare with its nets and requires it to stand as a fixed cell of its planned master and place, exempts it alone from the tied-input and open-output rules, and requires every spare gate, tie cell and tie net to carry its mark. The spare flip-flops carry none, as in 1.3. ``make targets-spares-bad`` adds cases with a used spare missing or moved, a rewired spare not listed, an unused spare untied and a mark cleared or missing, and each fails.
 
-On the layout of run eco2-2 all of them pass, with the scan shift through the nine chains of 1.3 on the ECO netlist and the proof of that netlist against the patched RTL. The proof is not equivalent for 1.3's final netlist and for a scratch patch whose revision term is not qualified by the read's load enable (run eco2-2).
+On the layout of run eco2-2 all of them pass, with the scan shift through the nine chains of 1.3 on the ECO netlist and the proof of that netlist against the patched RTL. ``make eco2-gates-x`` runs the four-state reset run on the ECO netlist, which passes there and fails on 1.3's netlist at its first ``ID`` read (run eco2-8). The proof is not equivalent for 1.3's final netlist and for a scratch patch whose revision term is not qualified by the read's load enable (run eco2-2).
