@@ -127,3 +127,35 @@ vsf_eco1,setup_slack_ns,0.024585
 vsf_eco1,synth_cells,84924
 vsf_eco1,timed_endpoints,76175
 vsf_eco1,wire_length_um,696910
+vsf_eco2,bench_age_first_out_cycles,12931
+vsf_eco2,bench_age_out_cycles,4749
+vsf_eco2,bench_apply_handshake_cycles,52
+vsf_eco2,bench_cycles,10531
+vsf_eco2,bench_hold_age_first_out_cycles,14759
+vsf_eco2,bench_line_points_per_cycle,4
+vsf_eco2,bench_one_bank_evicting_ops_per_cycle,0.895
+vsf_eco2,bench_one_bank_ops_per_cycle,1
+vsf_eco2,bench_plane_points_per_cycle,4
+vsf_eco2,bench_points_per_cycle,3.441
+vsf_eco2,bench_points_per_voxel,2.12
+vsf_eco2,bench_reset_ready_cycles,141
+vsf_eco2,bench_snapshot_handshake_cycles,31
+vsf_eco2,bench_spill_fraction,0.98
+vsf_eco2,bench_split_points_per_cycle,3.206
+vsf_eco2,bench_window_1_keys_points_per_cycle,3.23
+vsf_eco2,bench_window_2_keys_points_per_cycle,3.23
+vsf_eco2,bench_window_3_keys_points_per_cycle,3.23
+vsf_eco2,bench_window_4_keys_points_per_cycle,3.23
+vsf_eco2,cell_area_um2,15240.2
+vsf_eco2,core_area_um2,32796.8
+vsf_eco2,die_area_um2,34414.6
+vsf_eco2,excepted_endpoints,1686
+vsf_eco2,exceptions,17
+vsf_eco2,hold_slack_ns,0.009912
+vsf_eco2,max_delays_ns,5.868
+vsf_eco2,period_ns,0.868
+vsf_eco2,power_mw,123.419
+vsf_eco2,setup_slack_ns,0.020157
+vsf_eco2,synth_cells,84956
+vsf_eco2,timed_endpoints,76379
+vsf_eco2,wire_length_um,689196
