@@ -58,3 +58,4 @@ eco2-1,7_eco,release 1.4 ECO 2 metal stage on 1.3,,,,,,,scratch route brought to
 eco2-2,7_eco,release 1.4 ECO 2 metal stage on 1.3,12.4,0.0,10.1,0,0,20458,flow timer; check_drc 0; patch endpoints within 3.4 ps of 1.3; masks M2 V1 V2 M3 V3 M4; every own check passed; DEF eecbb5f3...6756
 eco2-7,7_eco,release 1.4 ECO 2 metal stage on 1.3,20.2,0.0,9.9,0,0,20458,sign-off in two --only parts on the development build: every check passed but the router rules tool item; drop 2.33% and 2.86%; 123.4 mW; frozen 13 of 13; 27 nets rerouted
 eco2-8,7_eco,release 1.4 ECO 2 metal stage on 1.3,,,,,,,four-state reset run of the ECO 2 bench on the ECO netlist: passes in about 7 s; fails on 1.3's netlist at its ID read
+signoff-8,7_eco,release 1.4 ECO 2 metal stage on 1.3,20.2,0.0,9.9,0,0,20458,make final spares signoff-eco2 --record at 777e401 from a clean clone in 5203 s: SIGNOFF OPEN with the router tool item alone; 27 passed; every own check passed; DEFs of 1.3 and 1.4 byte for byte; the whole make signoff not run
