@@ -59,3 +59,4 @@ eco2-2,7_eco,release 1.4 ECO 2 metal stage on 1.3,12.4,0.0,10.1,0,0,20458,flow t
 eco2-7,7_eco,release 1.4 ECO 2 metal stage on 1.3,20.2,0.0,9.9,0,0,20458,sign-off in two --only parts on the development build: every check passed but the router rules tool item; drop 2.33% and 2.86%; 123.4 mW; frozen 13 of 13; 27 nets rerouted
 eco2-8,7_eco,release 1.4 ECO 2 metal stage on 1.3,,,,,,,four-state reset run of the ECO 2 bench on the ECO netlist: passes in about 7 s; fails on 1.3's netlist at its ID read
 signoff-8,7_eco,release 1.4 ECO 2 metal stage on 1.3,20.2,0.0,9.9,0,0,20458,make final spares signoff-eco2 --record at 777e401 from a clean clone in 5203 s: SIGNOFF OPEN with the router tool item alone; 27 passed; every own check passed; DEFs of 1.3 and 1.4 byte for byte; the whole make signoff not run
+release-5,7_eco,release 1.4 ECO 2 metal stage on 1.3,20.2,0.0,9.9,0,0,20458,release run of 777e401 with the record of signoff-8: SIGNOFF FAIL on the router rules tool item alone; 29 passed; record 34 of 34
