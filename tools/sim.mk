@@ -88,3 +88,17 @@ model: model/vsf_model_pkg.sv model/vsf_model_run.sv $(MODEL_CASES)
 	  fi; \
 	done; \
 	test -n "$(MODEL_CASES)" && test $$failed = 0
+
+# four states on a netlist: the reset run with the cells and clock gates that
+# the scan shift models, no delays, and the macro's model
+GATES_X_FILES ?=
+GATES_X_LOG ?= $(SIM_BUILD)/gates_x.log
+
+gates-x:
+	@test -n "$(GATES_X_FILES)" || { echo "gates-x: GATES_X_FILES names no netlist"; exit 1; }
+	@$(PIN) $(SIM_GATES) $(POPPY_FLAGS) $(GATES_X_FILES) $(SIM_BENCH) $(SIM_X_RUN) +period_ns=$(SIM_PERIOD_NS) \
+	  > $(GATES_X_LOG) 2>&1; status=$$?; \
+	if [ $$status = 0 ] && $(call sim_judge,$(GATES_X_LOG)); then echo "four-state run on the netlist PASS"; \
+	else echo "four-state run on the netlist FAIL (exit $$status)"; grep -m 5 'ERROR' $(GATES_X_LOG); exit 1; fi
+
+.PHONY: gates-x
