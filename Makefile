@@ -832,11 +832,8 @@ eco2-equiv: $(E2_FLOW)/7_eco.v $(E2_DIR)/synth/$(TOP).v $(E2_SRC)/.done
 # the four-state reset run of the patched bench on the ECO netlist, with the
 # cells and clock gates that the scan shift models
 eco2-gates-x: eco2-scan-shift $(E2_SRC)/.done
-	@cd $(E2_SRC) && $(PIN) $(SIM_GATES) $(POPPY_FLAGS) $(abspath $(E2_DIR)/scan_shift/cells.v) \
-	  $(abspath $(E2_DIR)/scan_shift/extra_cells.v) $(abspath $(E2_FLOW)/7_eco.v) sim/fakeregfile_128x64.sv $(SIM_BENCH) \
-	  $(SIM_X_RUN) +period_ns=$(G_PERIOD_NS) > $(abspath $(E2_DIR)/gates_x.log) 2>&1; status=$$?; \
-	if [ $$status = 0 ] && $(call sim_judge,$(abspath $(E2_DIR)/gates_x.log)); then echo "four-state run on the ECO netlist PASS"; \
-	else echo "four-state run on the ECO netlist FAIL (exit $$status)"; grep -m 5 'ERROR' $(abspath $(E2_DIR)/gates_x.log); exit 1; fi
+	$(E2_MAKE) gates-x GATES_X_LOG=$(abspath $(E2_DIR)/gates_x.log) GATES_X_FILES="$(abspath $(E2_DIR)/scan_shift/cells.v) \
+	  $(abspath $(E2_DIR)/scan_shift/extra_cells.v) $(abspath $(E2_FLOW)/7_eco.v) sim/fakeregfile_128x64.sv"
 
 eco2-handoff: $(E2_FLOW)/7_eco.gds eco2-masks $(E2_SRC)/.done
 	$(E2_MAKE) handoff $(E2_VIEWS)
