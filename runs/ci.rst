@@ -1,0 +1,28 @@
+CI times
+========
+
+CI runs ``.ci/run``, which runs ``make test`` in a fresh clone with an empty ``HOME``. The table gives the wall time of each timed run, all of which passed, with the final DEFs whose hashes it checked and what else the machine ran. For the later runs it also gives when the proofs of the final netlists ended, counted from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - time, s
+     - conditions
+     - proofs ended, s
+   * - 9235c83, release 1.3
+     - 1,421
+     - otherwise idle machine, four final DEFs checked
+     -
+   * - 777e401, release 1.4
+     - 1,504
+     - beside the clean-clone run signoff-8, which held CPUs 8 to 14 for its own build, five final DEFs checked
+     - release 1.0 at 517, ECO 2 at 1,302, ECO 1 (the last) at 1,503
+   * - 95261c6, which adds the four-state run on the ECO netlist to ECO 2's branch
+     - 1,298
+     - beside the same clean-clone run, then in its own checks and sign-off
+     - ECO 2 at 1,126, ECO 1 (the last) at 1,297
+   * - e56c0b0, which runs that check through the simulation rules
+     - 1,111
+     - otherwise idle machine, five final DEFs checked
+     - release 1.0 at 341, ECO 2 at 980, ECO 1 (the last) at 1,111
