@@ -1,19 +1,18 @@
 source $::env(FLOW_SETTINGS)
 
-# the spliced layout read back, with the spares' marks set again, since a DEF
-# carries no dont_touch
 read_technology
 read_libraries
 read_def $::env(ECO_OUT)/7_2_route.def
 set block [ord::get_db_block]
 
+# a DEF carries no dont_touch, so the spares' marks are set again
 set marks [open $reports/7_eco.marks.rpt w]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
     continue
   }
-  # the spare flip-flops stay unmarked, as in release 1.3, so that the
-  # clock and scan tools may reach them
+  # spare flip-flops stay unmarked as in release 1.3, so that the clock and
+  # scan tools can reach them
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }

@@ -1,5 +1,3 @@
-"""DEF and LEF reading for the metal-only ECO: regular wiring as elements,
-pin shapes of placed cells, and the geometry that connects them."""
 import re
 
 HELD_LAYERS = {"V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"}
@@ -99,9 +97,8 @@ def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
+# one segment, via or patch of a regular route
 class Element:
-    """One element of a regular route: a segment, a via or a patch."""
-
     def __init__(self, text, lef, ndr_width):
         self.text = text.strip()
         body = self.text
@@ -185,6 +182,7 @@ class Element:
     def metal_shapes(self):
         return [(layer, rect) for layer, rect in self.shapes if layer.startswith("M")]
 
+    # a via missing from the tables counts as held
     def held(self):
         names = {self.layer}
         if self.via:
@@ -223,8 +221,6 @@ def segment_line(layer, taper, p1, p2, first):
 
 
 class Def:
-    """The sections of a DEF as text, with the nets parsed into blocks."""
-
     def __init__(self, path):
         self.lines = open(path).read().splitlines()
         self.sections = {}
@@ -280,7 +276,6 @@ class Def:
         return self.lines[start:end + 1]
 
     def net_parts(self, name, lef):
-        """The header lines (name, pins, properties), the routing elements and the NDR widths."""
         lines = self.net_text(name)
         header = []
         elements = []

@@ -1,6 +1,5 @@
 source $::env(FLOW_SETTINGS)
 
-# ECO 2's gates mapped onto free spares of release 1.3's final database
 read_technology
 read_libraries
 read_db $::env(ECO_START)
@@ -32,7 +31,7 @@ proc iterm_xy {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# free spares by kind: output open, every input on the cluster's tie net
+# free spares by kind
 set free [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -60,7 +59,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the patch: name kind sinks inputs
+# patch list
 set gates {}
 set avoid {}
 set handle [open $::env(ECO_PATCH_LIST)]
@@ -89,7 +88,7 @@ foreach gate $gates {
     error "eco2: no free spare $kind for $name"
   }
 
-  # the points that the gate's wires reach
+  # points to reach
   set points {}
   foreach spec $sinks {
     lappend points [list [iterm_xy [pin_of $spec]]]
@@ -110,8 +109,7 @@ foreach gate $gates {
     lappend points $candidates
   }
 
-  # the free spare of the kind nearest to them, each net counted at its
-  # nearest pin
+  # nearest free spare, each net at its nearest pin
   set best ""
   set best_cost 0
   foreach inst [dict get $free $kind] {
@@ -141,8 +139,8 @@ foreach gate $gates {
   regexp {^spare_(\d+)_} $spare -> cluster
   set tie_net [$block findNet spare_${cluster}_tie]
 
-  # the spare and its tie net are dont_touch, and the database refuses to
-  # change their connections until the marks are cleared
+  # the marks are cleared while the spare is rewired, because the database
+  # refuses to change the connections of a dont_touch instance or net
   $best setDoNotTouch 0
   $tie_net setDoNotTouch 0
 
@@ -195,8 +193,7 @@ foreach gate $gates {
   puts "eco2: $name on $spare (cost [expr {double($best_cost) / $dbu}] um)"
 }
 
-# the change list and the nets for the router: each changed net with the
-# pins that it gained and lost
+# used spares and change list
 set handle [open $out/used_spares.txt w]
 puts $handle "# spares that ECO 2 uses: instance kind gate"
 foreach line $changes {

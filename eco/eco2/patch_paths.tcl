@@ -1,6 +1,5 @@
 source $::env(FLOW_SETTINGS)
 
-# the patch's endpoints and taps on a routed database, with its parasitics
 read_technology
 read_libraries
 read_db $::env(PATHS_ODB)
@@ -36,7 +35,7 @@ foreach endpoint $endpoints {
   }
 }
 
-# the early inputs that the patch taps, as paths through them
+# paths through the tapped inputs
 foreach through [split $::env(PATHS_THROUGH) ","] {
   foreach corner {slow fast} {
     foreach delay {max min} {

@@ -1,5 +1,3 @@
-# the metal-only change drawn on its layout: the used spares and the nets
-# that changed highlighted, with the supply nets and the held layers hidden
 if {[catch {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -15,7 +13,7 @@ if {[catch {
   foreach option {Nets/* Layers/M5 Layers/M6 Layers/M7 Layers/V4 Layers/V5 Layers/V6} {
     gui::set_display_controls $option visible false
   }
-  # the whole die shows the changed nets alone, a close-up the cells too
+  # cells only in a close-up
   if {![info exists ::env(PICTURE_AREA)]} {
     foreach option {Instances/StdCells/* Instances/Physical/*} {
       gui::set_display_controls $option visible false

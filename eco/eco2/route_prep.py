@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""The scratch layout of the metal-only ECO and the plan for the splice.
-
-Every wire that stays is held as one special net, so that the router sees it
-as fixed. A net that lost a load has the wires that served only that load
-pruned back to its remaining tree, never on a held layer. A net that gains a
-load keeps its wires and gets a branch: a scratch net from the new pin to a
-terminal cut out of one of its own M2 to M4 wires. Nets left without a
-usable tree and the new nets are routed whole."""
 import argparse
 import json
 import re
@@ -15,11 +7,13 @@ import sys
 from layout_def import CHANGEABLE_VIAS, Def, Element, Lef, connected, plain, segment_line
 
 TAP_LAYERS = ("M2", "M3", "M4")
-# half length of the terminal along the wire, room for a via landing on the
-# layer, and the gap cut on each side of it
+# terminals sit on a track of the layer that their via comes from and are
+# long enough to land it, because shorter ones off track had no access point
 TAP_HALF = {"M2": 18, "M3": 18, "M4": 24}
-# the layer whose tracks a terminal is centred on, so that a via can land on it
 TAP_TRACKS = {"M2": ("M3", "X"), "M3": ("M4", "Y"), "M4": ("M3", "X")}
+
+# a terminal keeps this clear of vias and wire ends, and half of it is cut
+# from the held wire on each side
 TAP_CLEAR = 120
 
 
@@ -35,11 +29,9 @@ def read_changes(path):
     return nets
 
 
+# cut leaf by leaf on wire ends and vias, as the wiring check reads the net,
+# because a cut by metal overlap opened the tie nets
 def prune(elements, pin_shapes):
-    """Cut back the branches that served only the pins that left, leaf by
-    leaf on the graph of wire ends and vias, as a wiring check reads it. A
-    node on a remaining pin ends the cut, and so does a wire that joins a held
-    one, which keeps its length and the metal's area; held wires stay."""
     nodes = {}
 
     def node(layer, x, y):
@@ -76,6 +68,9 @@ def prune(elements, pin_shapes):
             edges.append([index, nodes[(e.layer, *on[0])], None])
             pieces[index].append(len(edges) - 1)
 
+    # pins on every layer end the cut, since a VIA23 lands on the M2 shape of
+    # the spare flip-flop's D pin. A wire that joins a held one stays, so that
+    # the held metal keeps its area.
     terminal = set()
     for (layer, x, y), n in nodes.items():
         if any(l == layer and r[0] <= x <= r[2] and r[1] <= y <= r[3] for l, r in pin_shapes):
@@ -147,8 +142,6 @@ def prune(elements, pin_shapes):
 
 
 def tap_for(elements, targets):
-    """A terminal on the net's own M2 to M4 wire nearest to the new pins, clear
-    of the wire's ends and of every via on it."""
     best = None
     vias = [e.points[-1][:2] for e in elements if e.via]
     for e in elements:
@@ -186,8 +179,8 @@ def tap_for(elements, targets):
             "cost_dbu": cost}
 
 
+# end extensions written out, so that the held wire keeps its exact metal
 def special_lines(elements, cut_segment=None, cut=None):
-    """Regular elements as special wiring, with explicit extensions."""
     lines = []
     for e in elements:
         if e.via:
@@ -295,7 +288,8 @@ def main():
         pins_section.append(f"        + LAYER {tap['layer']} ( {r[0] - x} {r[1] - y} ) ( {r[2] - x} {r[3] - y} )")
         pins_section.append(f"        + FIXED ( {x} {y} ) N ;")
 
-    # the held wiring: every regular net that is not routed here
+    # each kept net is held as its own special net under its escaped DEF name,
+    # because one held net for all of them met the pins of every net left out
     routed = {name for name, _, _ in route_nets}
     held = []
     held_count = 0
@@ -319,8 +313,7 @@ def main():
         held.append("    ;")
         held_count += 1
 
-    # the scratch DEF: the design's frame, its cells and special nets, the held
-    # wiring and the nets to route
+    # scratch DEF
     out = []
     lines = layout.lines
     first = min(start for start, _ in layout.sections.values())

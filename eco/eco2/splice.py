@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""The new wiring of the scratch session spliced into the patched DEF: routed
-nets take their scratch wiring, a branched net keeps its wires and gains its
-branch, a pruned net keeps what serves its pins. Every net that changed must
-then join all its pins, and the new wiring may use only M1 to M4 and V1 to
-V3."""
 import argparse
 import json
 import sys
@@ -11,8 +6,8 @@ import sys
 from layout_def import CHANGEABLE_METALS, CHANGEABLE_VIAS, Def, Element, Lef, connected, plain
 
 
+# separate pieces of metal under the pins
 def pieces(elements, pins):
-    """The number of separate pieces of metal that the pins lie on."""
     nodes = [e.metal_shapes() for e in elements] + pins
     parent = list(range(len(nodes)))
 
@@ -77,8 +72,9 @@ def main():
             keep_ndr = {e.text: e for e in old}
             kept = [keep_ndr.get(e.text, e) for e in kept]
             added = scratch_elements(entry["branch"])
-            # the branch's stub and patches on the terminal lie inside the
-            # net's own wire there, which carries them
+            # the router's stub and patches on a terminal lie inside the net's
+            # own wire and are left out, since the wiring check reads them as
+            # overlaps. The via onto the terminal stays.
             covered = []
             for e in added:
                 if e.via:
