@@ -60,3 +60,5 @@ eco2-7,7_eco,release 1.4 ECO 2 metal stage on 1.3,20.2,0.0,9.9,0,0,20458,sign-of
 eco2-8,7_eco,release 1.4 ECO 2 metal stage on 1.3,,,,,,,four-state reset run of the ECO 2 bench on the ECO netlist: passes in about 7 s; fails on 1.3's netlist at its ID read
 signoff-8,7_eco,release 1.4 ECO 2 metal stage on 1.3,20.2,0.0,9.9,0,0,20458,make final spares signoff-eco2 --record at 777e401 from a clean clone in 5203 s: SIGNOFF OPEN with the router tool item alone; 27 passed; every own check passed; DEFs of 1.3 and 1.4 byte for byte; the whole make signoff not run
 release-5,7_eco,release 1.4 ECO 2 metal stage on 1.3,20.2,0.0,9.9,0,0,20458,release run of 777e401 with the record of signoff-8: SIGNOFF FAIL on the router rules tool item alone; 29 passed; record 34 of 34
+routing-3,7_eco,release 1.4 ECO 2 metal stage on 1.3,,,,,,,router check alone with signoff 1.6d: rules stops at DRT-0233 as before; a trial technology without V9 and Pad (not the product's) passes 6 of 6 on 1.4's wiring with the Pad lines taken out of a copy of the DEF
+power-1,7_eco,release 1.4 ECO 2 metal stage on 1.3,,,,,,,sign-off power and drop alone: 123.42 mW and 2.86%; per-instance table by unit and kind; spill macro ports 9.21 mW bank macro ports 42.25 mW registers 25.39 mW; expected savings set for release 1.5
