@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/targets.mk
 include tools/sim.mk
 include tests/targets/targets.mk
+include tests/power/compare.mk
 
 FLOW_SDC ?= constraints/vsf_func.sdc
 PLATFORM_DIR ?= $(BUILD)/platform
@@ -273,15 +274,19 @@ FORCE:
 # of release 1.3 the same way, with its spare and scan targets; and, once the
 # base is built, ECO 2's metal stage on it with its checks. Each keeps eight
 # threads, so that its layout is the one that make builds.
-CI_ECO1_CPUS ?= 0-3
-CI_1150_CPUS ?= 4-8
-CI_SPARES_CPUS ?= 9-14
-CI_ECO2_FUNCTION_CPUS ?= 8-14
-CI_ECO2_CPUS ?= 9-14
+# Release 1.5's function checks and its comparison with 1.4 run beside
+# 1.0's build, and its layout with its checks beside the others.
+CI_ECO1_CPUS ?= 0-2
+CI_1150_CPUS ?= 3-6
+CI_SPARES_CPUS ?= 7-10
+CI_POWER_CPUS ?= 11-14
+CI_ECO2_FUNCTION_CPUS ?= 8-10
+CI_POWER_FUNCTION_CPUS ?= 11-14
+CI_ECO2_CPUS ?= 7-10
 
 test:
-	$(MAKE) -j2 --output-sync=recurse test-frozen test-eco2-function
-	$(MAKE) -j4 --output-sync=recurse test-eco1 test-1150 test-spares test-eco2
+	$(MAKE) -j3 --output-sync=recurse test-frozen test-eco2-function test-power-function
+	$(MAKE) -j5 --output-sync=recurse test-eco1 test-1150 test-spares test-eco2 test-power
 
 test-frozen:
 	$(PIN) signoff run signoff/vsf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
@@ -346,7 +351,28 @@ ci-eco2-checks:
 	$(MAKE) -j1 eco2-scan-shift eco2-gates-x CPUS=$(CI_ECO2_CPUS)
 	$(MAKE) -j1 eco2-synth eco2-equiv CPUS=$(CI_ECO2_CPUS)
 
-.PHONY: test-frozen test-eco2-function test-eco1 test-1150 ci-spares-gds test-spares test-eco2 ci-eco2-early ci-eco2-frozen ci-eco2-checks
+# release 1.5: the bench, mutants and coverage of its RTL and the spill and
+# bank comparison with 1.4 need no layout
+test-power-function:
+	$(MAKE) -j1 eco2-src power-src
+	taskset -c $(CI_POWER_FUNCTION_CPUS) signoff run signoff/vsf_1150_power.toml --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/ci-power-function
+	$(MAKE) -j1 power-compare CPUS=$(CI_POWER_FUNCTION_CPUS)
+
+# release 1.5's layout from 1.0's pins, its violations and slack, its DEF,
+# floorplan, scan and spare targets, the early and frozen checks, and its
+# netlist against its RTL
+test-power:
+	$(MAKE) -j1 power-gds CPUS=$(CI_POWER_CPUS)
+	$(MAKE) -j1 power-check
+	python3 tests/ci/flow_check.py --name vsf_1150_power --summary $(P_FLOW)/reports/6_final.summary.rpt --drc $(P_FLOW)/reports/5_2_droute.drc.rpt
+	$(P_MAKE) -j1 targets-ci
+	taskset -c $(CI_POWER_CPUS) signoff run signoff/vsf_1150_power.toml --early $(P_FLOW)/3_place.def --out $(BUILD)/signoff/ci-power-early
+	taskset -c $(CI_POWER_CPUS) signoff run signoff/vsf_1150_power.toml --only lock,design,bench,frozen --out $(BUILD)/signoff/ci-power-frozen
+	$(MAKE) -j1 power-equiv-final CPUS=$(CI_POWER_CPUS)
+
+.PHONY: test-frozen test-eco2-function test-eco1 test-1150 ci-spares-gds test-spares test-eco2 ci-eco2-early ci-eco2-frozen ci-eco2-checks \
+  test-power-function test-power
 
 # every level from a clean checkout to GDS, the own checks and the sign-off,
 # for the frozen design, ECO 1, speed grade 1150, the base with spares of
@@ -847,3 +873,76 @@ signoff-eco2: eco2 eco2-handoff
 	$(call signoff_run,vsf_eco2,$(E2_OWN_CHECKS))
 
 .PHONY: $(E2_OWN_CHECKS) eco2-handoff signoff-eco2
+
+# Release 1.5: speed grade 1150 with the function of release 1.4 and less
+# power, placed anew with the spare plan of release 1.3. The sources are copied
+# to P_SRC with the base's patches, ECO 2's patches and then power/*.patch
+# applied and the spare scripts added to its flow, and the copy builds into
+# P_DIR through its own build link, so that no file of releases 1.0 to 1.4
+# changes.
+#
+# Each power measure is a patch of its own (power/measureN_*.patch), applied
+# in the order of its number after the others. P_STEP=N builds the copy with
+# the first N measures alone into a folder of its own, for the power table
+# of the Design plan (Power).
+P_STEP ?=
+P_MEASURES = $(sort $(wildcard power/measure*.patch))
+P_DIR = $(BUILD)/power$(if $(P_STEP),_step$(P_STEP))
+P_SRC = $(P_DIR)/src
+P_FLOW = $(P_DIR)/flow
+P_PATCHES = $(E2_PATCHES) $(filter-out $(P_MEASURES),$(sort $(wildcard power/*.patch))) \
+  $(if $(P_STEP),$(wordlist 1,$(P_STEP),$(P_MEASURES)),$(P_MEASURES))
+P_MAKE = PIN_DEF=$(abspath $(FLOW_DIR)/6_final.def) $(MAKE) --no-print-directory -C $(P_SRC) SIM_PERIOD_NS=$(G_PERIOD_NS)
+POWER_DEF_SHA256 = power/def.sha256
+
+$(eval $(call key_rule,power$(P_STEP)_src,$(G_SOURCES) $(P_PATCHES) $(S_SCRIPTS)))
+
+$(P_SRC)/.done: $(KEYS)/power$(P_STEP)_src
+	rm -rf $(P_SRC)
+	mkdir -p $(P_SRC)
+	cp --parents $(G_SOURCES) $(P_SRC)
+	ln -s .. $(P_SRC)/build
+	for patch in $(P_PATCHES); do patch -p1 -s -d $(P_SRC) < $$patch || exit 1; done
+	cp $(S_SCRIPTS) $(P_SRC)/flow/
+	touch $@
+
+power-src: $(P_SRC)/.done
+
+# the layout takes its pins from release 1.0's DEF, which make final builds
+$(addprefix power-,$(G_STAGES)): power-%: $(P_SRC)/.done
+	@test -f $(FLOW_DIR)/6_final.def || { echo "power-$*: the pins come from $(FLOW_DIR)/6_final.def; run make final first"; exit 1; }
+	$(P_MAKE) $*
+
+power: power-gds power-pictures
+
+.PHONY: power-src power $(addprefix power-,$(G_STAGES))
+
+# the own checks of release 1.5, as for the base of 1.3: the layout targets
+# with the spare check, the scan shift, the final netlist proved equal to the
+# RTL and run in four states, the start-state runs, the views with the list
+# of spares, and the spill and bank comparison against release 1.4
+P_OWN_CHECKS = power-check power-targets power-scan-shift power-equiv-final power-gates-x power-sim-x power-sim-starts \
+  power-handoff-check power-compare
+
+# the final DEF is byte for byte that of release 1.5
+power-check: power-gds
+	$(call def_check,$(P_FLOW)/6_final.def,$(POWER_DEF_SHA256),1.5)
+
+$(addprefix power-,$(filter-out $(G_STAGES),$(G_CHECKS))): power-%: power-gds
+	$(P_MAKE) $*
+
+power-gates-x: power-scan-shift
+	$(P_MAKE) gates-x GATES_X_LOG=$(abspath $(P_DIR)/gates_x.log) GATES_X_FILES="$(abspath $(P_DIR)/scan_shift/cells.v) \
+	  $(abspath $(P_DIR)/scan_shift/extra_cells.v) $(abspath $(P_FLOW)/6_final.v) sim/fakeregfile_128x64.sv"
+
+# the spill units and banks of 1.4 and 1.5 compared in order from one random
+# source, and the side bench of the block on 1.5; then each bad copy, which
+# the comparison must reject
+power-compare: $(E2_SRC)/.done $(P_SRC)/.done
+	$(MAKE) --no-print-directory power-compare-bad COMPARE_OLD=$(E2_SRC)/rtl COMPARE_NEW=$(P_SRC)/rtl \
+	  COMPARE_MODELS=$(P_SRC)/sim COMPARE_DIR=$(P_DIR)/compare
+
+signoff-power: power power-handoff
+	$(call signoff_run,vsf_1150_power,$(P_OWN_CHECKS))
+
+.PHONY: $(addprefix power-,$(G_CHECKS)) power-check power-gates-x power-compare signoff-power

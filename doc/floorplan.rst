@@ -374,3 +374,8 @@ The nets' layers in 1.3's DEF decided how each is wired:
 The flag registers' own ``QN`` nets were the plan's taps. Lane 0's bit 6 ``QN`` reaches M4, and the inverters' outputs are shorter, so the taps are the inverters' outputs.
 
 The router's ECO mode moves neighbours, so the new wiring is routed in a scratch layout made from the patched DEF (``eco/eco2/route_prep.py``). Every net that keeps wiring becomes a special net of the same name, pins included, with its wires as special wires that the router holds. A net that gains a load gets a scratch net from the new pin to a terminal cut out of one of its own M2 to M4 wires, clear of vias and ends, on a track of the layer above or below, so that a via can land on it. ``eco/eco2/route.tcl`` routes only the new nets and the branches on M2 to M4, and ``eco/eco2/splice.py`` puts their wiring into the patched DEF: a routed net takes its new wiring, a branched net keeps its wires and adds its branch, without the stub and patches that the router put on the terminal, which lie inside the net's own wire. The splice fails if the new wiring uses a layer above M4 or V3, or if a changed net's pins are not on one piece of metal. The final stage reads the spliced DEF, sets the marks of every spare gate, tie cell and tie net again, writes the database, runs the router's own check on the whole layout and extracts the parasitics.
+
+Release 1.5
+-----------
+
+Release 1.5 is placed and routed anew with the flow, the spare plan and the split of ``m_spl_tready`` of release 1.3, on the same outline, pins and feed points, and builds into ``build/power``. Its flow differs from 1.3's in one setting (``power/flow.patch``). The spill unit's bypass stage (Design plan, Power) adds 256 registers that sit between the skid and the output register, both of which face the FIFO's pins in the spill tile's channel. With the channel's keep-out at 50%, about half of the stage and of the output register went east of the tile, and their wires back to the channel and up to the port crossed the east spill macro on M5 to M7, where global routing was left with five or two edges over (run power-2). The spill channel's keep-out therefore allows 75% of its area to cells, while the bank channels keep 50%.

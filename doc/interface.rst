@@ -227,7 +227,7 @@ The window depth sets how much disorder is tolerated before voxels spill. It doe
 Frame end
 ---------
 
-After a beat with ``s_pts_tlast`` is accepted, ``s_pts_tready`` stays low. Every bank then evicts all its valid accumulators (the flush), the pipelines empty and the window sends all its entries regardless of ``EMIT_LEVEL``. The last ``m_vox_*`` beat of the frame carries ``m_vox_tlast``. If the window is empty when the drain starts, the frame ends with one ``m_vox_*`` beat whose ``tkeep`` is zero and ``tlast`` is one. ``m_spl_*`` ends the frame the same way: its last beat carries ``m_spl_tlast``, or a beat with ``tkeep`` zero and ``tlast`` one is sent when the frame spilled nothing or when every spilled word had already left the FIFO as the drain began. ``s_pts_tready`` rises again only after both streams have sent their ``tlast`` beat, and ``last_emitted`` is then 0. The flush takes 256 cycles or more.
+After a beat with ``s_pts_tlast`` is accepted, ``s_pts_tready`` stays low. Every bank then evicts all its valid accumulators (the flush), the pipelines empty and the window sends all its entries regardless of ``EMIT_LEVEL``. The last ``m_vox_*`` beat of the frame carries ``m_vox_tlast``. If the window is empty when the drain starts, the frame ends with one ``m_vox_*`` beat whose ``tkeep`` is zero and ``tlast`` is one. ``m_spl_*`` ends the frame the same way: its last beat carries ``m_spl_tlast``, or a beat with ``tkeep`` zero and ``tlast`` one is sent when the frame spilled nothing or when every spilled word had already been taken for output as the drain began. ``s_pts_tready`` rises again only after both streams have sent their ``tlast`` beat, and ``last_emitted`` is then 0. The flush takes 256 cycles or more.
 
 Every frame therefore produces exactly one ``tlast`` beat on each output stream, including a frame that holds only an empty beat with ``s_pts_tlast``.
 
@@ -379,7 +379,7 @@ Registers are 32 bits wide at word addresses. Configuration registers are shadow
      - 0
      -
 
-Software tells the releases apart by ``REVISION``, which reads 0 on releases 1.0 to 1.3 and 1 on release 1.4. It behaves as the rest of ``ID`` in reset, during reset and on errors.
+``REVISION`` is the function revision, by which software tells the functions apart. It reads 0 on releases 1.0 to 1.3 and 1 on releases 1.4 and 1.5, whose functions are the same at the ports and registers. A later metal fix on either base takes the next value. It behaves as the rest of ``ID`` in reset, during reset and on errors.
 
 The six counters are 32 bits, wrap, and are cleared by a core reset. They are kept in the core and read through a snapshot. A read of ``COUNT_POINTS`` takes a new snapshot of all six counters by a handshake with the core, with ``apb_pready`` low until the snapshot has arrived, and returns its first value. The other five counter registers return the values of the last snapshot, so software reads ``COUNT_POINTS`` first.
 

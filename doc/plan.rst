@@ -57,7 +57,7 @@ Every unit takes one beat or one operation a cycle. Units hand data on with a va
      - 1
    * - spill
      - ``vsf_spill``
-     - four-voxel skid, 128 x 128 FIFO, ``m_spl_*``
+     - four-voxel skid, 128 x 128 FIFO (with a two-word bypass from release 1.5), ``m_spl_*``
      - 2
    * - frame control
      - ``vsf_frame_ctrl``
@@ -79,7 +79,7 @@ Banks
 
 Each bank holds 128 accumulators, direct mapped by the set, in a pair of 128 x 64 macros (87 of their 128 bits are used and the write mask is tied high). The valid bits are 128 flip-flops. The extra macro bit is the set's split mark, which records that the set has evicted a voxel before the frame end, so that ``MIN_COUNT`` drops only whole voxels. A walk over the 128 sets after reset clears the marks, as the flush does at every frame end. Each macro port is clocked through a clock gate of its own, enabled by the port's access, because the macro's clock pins draw most of its power whether it is accessed or not. The bank and set functions fold the whole code, so the eight voxels of a 2 x 2 x 2 cube, a plane of constant z and an axis-aligned line all spread over the eight banks.
 
-A bank issues one operation a cycle: an update from its queue, or a scrub or flush operation in a free slot. Its stages are issue (both macros read at the set), read (macro data and forwarding), update (tag compare, merge, eviction decision) and write (both macros written, eviction queued). The read stage forwards from three sources, newest first: the update stage, the write stage, and a register that holds the last completed write for one more cycle. The third source is needed because an operation issued three cycles after a write to its set is read on the same edge as that write, and the macro's read-during-write value is undefined. The result equals serial execution in arrival order.
+A bank issues one operation a cycle: an update from its queue, or a scrub or flush operation in a free slot. Its stages are issue (both macros read at the set), read (macro data and forwarding), update (tag compare, merge, eviction decision) and write (both macros written, eviction queued; from release 1.5 the code's macro only on an install, as Power gives). The read stage forwards from three sources, newest first: the update stage, the write stage, and a register that holds the last completed write for one more cycle. The third source is needed because an operation issued three cycles after a write to its set is read on the same edge as that write, and the macro's read-during-write value is undefined. The result equals serial execution in arrival order.
 
 The eviction queue has four entries and works by credit. Each issued operation takes a credit, which returns at the write stage if the operation evicts nothing, or when the collector takes its eviction. A bank therefore issues every cycle while few operations evict, and an eviction never waits inside the pipeline.
 
@@ -90,7 +90,7 @@ Window
 
 The sorter delivers up to four voxels a cycle in ascending code order. In the same cycle the window compares each key with every entry and with ``last_emitted``. A key below ``last_emitted`` goes to the spill unit, and the others are inserted. The ``e`` smallest items of the entries and the inserted keys together move into the output register, so the output never goes backwards. New entry ``i`` is one of old entries ``i - 4`` to ``i + 4`` or one of the four keys, a 13-way select. Outside a drain ``e`` is the smallest of four, the free output credit and ``occupancy + n_inserted - EMIT_LEVEL``, where ``n_inserted`` counts only keys that pass the spill test, so the window keeps ``EMIT_LEVEL`` entries while keys spill. The insert must close in one period: split over two cycles, a key could arrive below an item already chosen for output, and the window would emit out of order.
 
-The spill unit takes up to four voxels a cycle into a four-voxel skid buffer and writes one word of two voxels a cycle into a 128-word FIFO of two macros. Its registered ready holds the sorter when the skid can't take a full group. A frame's spill rate is therefore at most two voxels a cycle, and with ``p`` points a voxel and a spilled share ``f`` the input is limited to ``2p/f`` points a cycle.
+The spill unit takes up to four voxels a cycle into a four-voxel skid buffer and writes one word of two voxels a cycle into a 128-word FIFO of two macros. From release 1.5 a bypass stage of two words stands beside the FIFO (Power). Its registered ready holds the sorter when the skid can't take a full group. A frame's spill rate is therefore at most two voxels a cycle, and with ``p`` points a voxel and a spilled share ``f`` the input is limited to ``2p/f`` points a cycle.
 
 Frame end
 ---------
@@ -148,3 +148,18 @@ RTL freeze
 The RTL is frozen at commit 89a1260, with ``WINDOW_DEPTH`` at 14 and 84,951 cells by synthesis. The die and core outline was fixed from that netlist (Floorplan, Die and core). From the freeze on, a change to ``rtl/`` names its reason in its commit message and in a run record: a failing test, a report line or a row of the Design review. Timing that moves after the freeze is mended by a scripted ECO on the routed database, not by an RTL edit.
 
 A functional change after release 1.0 is made as an ECO. The frozen RTL, bench and flow stay as they are, so that ``make`` rebuilds the 1.0 database byte for byte. The change is a set of patches in ``eco/`` that make applies to a copy, a scripted stage on the 1.0 routed database, and a sign-off configuration of its own with the same limits, a ``[frozen]`` table and its own goals: at most 100 cells added, no cell of 1.0 moved and at most 1,000 nets routed again. ECO 1, the clipping of points without a return, is release 1.1.
+
+Power
+-----
+
+Release 1.5 is speed grade 1150 with the function of release 1.4, built anew on all layers with less power, and the base for later metal fixes with the spare plan of release 1.3. Release 1.4 draws 123.4 mW on the workload at TT (run signoff-8), and 1.5 must draw at most 111.0 mW on the same run and window. Before any change was built, sign-off's per-instance power of 1.4 was sorted by unit and by kind, and each measure's saving was set from it (run power-1). The macros' own ports draw 51.5 mW, 9.2 mW of it in the spill FIFO, and the registers 25.4 mW, most of them in the banks behind a clock gate that is open nearly every cycle. Each measure is a patch of its own (``power/measureN_*.patch``), applied after ECO 1 and ECO 2, and only cycles that the Interface specification leaves free change. ``REVISION`` stays 1.
+
+The spill unit has a bypass stage of two 128-bit words beside the FIFO macros, each word with its own clock gate. A word from the skid goes into the stage when the FIFO is empty and the stage's registered count is below two, and into the FIFO otherwise. The FIFO is read only while the stage is empty, and the word already read from the macros goes to the output register ahead of the stage, so words leave in the order of spilling. A steady stream keeps one word in the stage, so the FIFO macros are clocked only after ``m_spl_tready`` has held the stream back. ``m_spl_tready`` pops the stage and loads the output register, but it reaches neither the stage's nor the macros' write enables, which come from registered state and the skid. A one-word stage decided from registered state alone would send most words back into the macros, and one decided with ``m_spl_tready`` would bring the port to the write enables.
+
+The last word of a frame is marked when it leaves the FIFO or the stage for the output register with ``end_frame`` high and the skid, the FIFO and the other route empty, and ``half`` is set when the skid sends a single voxel. The beat with ``tkeep`` zero is sent only when no spilled word is left in the unit and the frame's ``tlast`` has not yet been sent, so every frame still ends with exactly one ``tlast`` beat on ``m_spl_*``.
+
+Each bank keeps the 42-bit code in its high macro and the sum, count, flags, age stamp and split mark (45 bits) in its low macro. Only an install changes the code, so the high macro is written only by an update that does not merge. A merge, an age eviction and the flush write the low macro alone. Both macros are still read by every operation, and forwarding is unchanged. A read skip, of the code macro for an empty set or of both for a forwarded entry, would save about 0.6 mW on the workload and would put the valid bit's 128-way select on the read clock gates' enables, so it is not built.
+
+Registers that load rarely on the workload but sat on an open clock now have clock gates of their own: each of the four slots of a bank's eviction queue, loaded only as the tail, the write stage's slot, loaded only with an operation, and the recent slot, loaded only with a write, and in the core the pending and applied configuration sets and the counter snapshot. A gated register that has a reset takes the synchronized reset in its gate's enable, as the other gates do. The clock tree is left to its builder, since its slew and insertion margins (52.2 ps of 60 ps at TT and 342.5 ps of 380 ps at SS in release 1.3) leave no room for smaller buffers.
+
+The bypass stage sits in the spill tile's channel beside the FIFO's pins, so the channel's keep-out allows 75% of its area to cells in place of the banks' 50% (Floorplan). The changed spill unit and banks are compared with release 1.4's by an own check (Verification), since the locked bench checks each frame's spill as a multiset.

@@ -8,6 +8,7 @@ line adds the fixed part back when --macro-mw is given.
 
 import argparse
 import csv
+import json
 import re
 import sys
 
@@ -82,12 +83,17 @@ def main():
     parser.add_argument("--macro-mw", type=float, default=0.0, help="fixed power of each macro")
     parser.add_argument("--macros", type=int, default=18)
     parser.add_argument("--registers", type=int, default=0, help="list the N costliest register groups of the first run")
+    parser.add_argument("--reports", nargs="+", help="sign-off's report.json of each run, for its groups and drop")
     args = parser.parse_args()
     names = args.names or [f"run {index + 1}" for index in range(len(args.instances))]
     if len(names) != len(args.instances):
         sys.exit("power_table: give one name for each run")
 
     runs = [read(path) for path in args.instances]
+    if args.reports:
+        if len(args.reports) != len(args.instances):
+            sys.exit("power_table: give one report for each run")
+        print_groups(args.reports, names)
     units = []
     for table, _ in runs:
         for unit, _ in table:
@@ -128,6 +134,44 @@ def main():
         print("register groups of " + names[0] + ", the banks and lanes folded")
         for group, bits, value in register_groups(args.instances[0])[:args.registers]:
             print(f"{group:52s} {bits:5d} bits {value:6.2f} mW {value / bits * 1e3:5.2f} uW a bit")
+
+
+GROUPS = [
+    ("macros", "macro_power_mw"),
+    ("sequential", "sequential_power_mw"),
+    ("clock tree", "clock_power_mw"),
+    ("combinational", "combinational_power_mw"),
+    ("total", "power_mw"),
+    ("of it leakage", "leakage_power_mw"),
+]
+
+
+def print_groups(paths, names):
+    figures = []
+    drops = []
+    for path in paths:
+        with open(path) as handle:
+            report = json.load(handle)
+        try:
+            figures.append({key: report["figures"][key] for _, key in GROUPS})
+            items = report["checks"]["ir"]["items"]
+        except KeyError as missing:
+            sys.exit(f"power_table: {path} has no {missing}")
+        drop = {}
+        for item in items:
+            match = re.match(r"drop/(\S+)$", item["name"])
+            value = re.match(r"([0-9.]+) %", item["text"])
+            if not match or not value:
+                sys.exit(f"power_table: unread drop item in {path}: {item}")
+            drop[match.group(1)] = float(value.group(1))
+        drops.append(drop)
+    width = max(max(len(name) for name in names) + 2, 10)
+    print("sign-off's groups, mW".ljust(28) + "".join(name.rjust(width) for name in names))
+    for label, key in GROUPS:
+        print(label.ljust(28) + "".join(f"{figure[key]:.2f}".rjust(width) for figure in figures))
+    for net in sorted(drops[0]):
+        print(f"static drop {net}, %".ljust(28) + "".join(f"{drop[net]:.2f}".rjust(width) for drop in drops))
+    print()
 
 
 def register_groups(path):
