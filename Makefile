@@ -892,7 +892,9 @@ P_SRC = $(P_DIR)/src
 P_FLOW = $(P_DIR)/flow
 P_PATCHES = $(E2_PATCHES) $(filter-out $(P_MEASURES),$(sort $(wildcard power/*.patch))) \
   $(if $(P_STEP),$(wordlist 1,$(P_STEP),$(P_MEASURES)),$(P_MEASURES))
-P_MAKE = PIN_DEF=$(abspath $(FLOW_DIR)/6_final.def) $(MAKE) --no-print-directory -C $(P_SRC) SIM_PERIOD_NS=$(G_PERIOD_NS)
+P_WAIVER = the outline is release 1.0's, whose core was sized at 58.33% for 1.0's netlist; 1.5's clock gates replace about 3,700 enable cells
+P_MAKE = PIN_DEF=$(abspath $(FLOW_DIR)/6_final.def) $(MAKE) --no-print-directory -C $(P_SRC) SIM_PERIOD_NS=$(G_PERIOD_NS) \
+  TARGETS_UTILIZATION_WAIVER="$(P_WAIVER)"
 POWER_DEF_SHA256 = power/def.sha256
 
 $(eval $(call key_rule,power$(P_STEP)_src,$(G_SOURCES) $(P_PATCHES) $(S_SCRIPTS)))

@@ -167,6 +167,51 @@ The plan was reviewed against the requirements before design work began. Each fi
      - minor
      - The netlist keeps the decode as a net (word not 0) and the snapshot's load as a net and its complement, so the revision term is two spare gates: ``NOR2`` (word not 0, snapshot load) into an ``AO21`` with the read data term's load enable, ORed into the old D.
      - the proof of the patched and the final netlist against the patched RTL, which is not equivalent for a scratch patch with the term unqualified (``apb_prdata[8]``, run eco2-2); ``config,revision``, whose ``ID`` reads after reset, after an idle bus at address 0 and after a ``COUNT_POINTS`` read pass (run eco2-3), though the bench cannot see the unqualified term, since ``apb_prdata`` has no defined value between accesses (run eco2-5)
+   * - DR-32
+     - A one-word bypass saves little or breaks timing. Decided from registered state, it sees the word stage full in the cycle after a bypass, so the next pair goes into the FIFO and every word after it takes the macros until the skid idles for two cycles. Decided with ``m_spl_tready``, it puts the port on both spill macros' write enables, beside the read-enable branch that already holds +23.1 ps at SS.
+     - serious
+     - A bypass stage of two words: a word bypasses when the FIFO is empty and the stage's registered count is below two, the FIFO is read only when the stage is empty, and ``m_spl_tready`` only pops and loads the output register.
+     - the spill macros' ports in the power table, 9.21 mW before and 0.26 mW (leakage) after the bypass (run power-3); ``m_spl_tready``'s paths to the read enables, the bypass stage and the output load by name in the port-path report at placement and at the final stage, with no path to a write enable or a stage load, and in sign-off's timing (run power-4)
+   * - DR-33
+     - The frame's last spill beat changes. ``word_last`` is set on the FIFO read and ``half`` on the FIFO write, so a pair bypassed one cycle before the frame end leaves without ``tlast``, and an extra empty beat with ``tlast`` follows; a bypassed lone last voxel leaves with both halves kept and a stale second voxel.
+     - serious
+     - ``tlast``, ``tkeep`` and the empty beat are decided when a word is loaded into the output register by either route, ``half`` is set when the skid sends a single voxel, and the Interface's empty-beat sentence no longer names the FIFO.
+     - the spill comparison against 1.4, whose frame ends include last words bypassed, last words waiting in the macro's read register and lone last voxels, and the side bench's ``bypass_end``, ``lone`` and ``end_sweep`` cases (``make power-compare``, run power-5)
+   * - DR-34
+     - The locked bench cannot see a reordered spill stream. It checks each frame's spill as a multiset, so a bypass that passes a word still waiting in the word stage (A stalled, B read, C bypassed, sent A C B) passes all twelve runs, and a bench beside it does not count at a release.
+     - serious
+     - An own check in CI and ``make signoff`` drives 1.4's and 1.5's spill units from one random source and compares their beats in order, cycles ignored, and compares the banks cycle by cycle.
+     - ``make power-compare``, which fails on a copy that lets a bypassed word pass a waiting one, on one that drops the last beat's ``tlast`` and on a bank that loses a merge (run power-5)
+   * - DR-35
+     - The savings were mis-estimated. 51.5 mW is about 16.6 port clocks a cycle, 2.9 of them in the spill FIFO, so the bypass saves at most 8.9 mW, the write split 4 to 5 mW and the read skip about 1 mW, since forwarding is rare on scan-ordered input.
+     - minor
+     - Each measure's saving was set from 1.4's per-instance power before it was built.
+     - the expected savings (run power-1) against the power table of 1.4, each measure and 1.5 (run power-3)
+   * - DR-36
+     - The power breakdown counted leakage twice, since sign-off's four groups include it and sum to 123.4 mW.
+     - minor
+     - Groups are given with their leakage inside them.
+     - the power table (runs power-1 and power-3)
+   * - DR-37
+     - Holding unchanged data in a register saves nothing, because its power is in the clock pin.
+     - minor
+     - Only a clock gate, with the synchronized reset in its enable where the register has a reset.
+     - the register and clock rows of the power table (run power-3)
+   * - DR-38
+     - Clock margins are thin: slew 52.2 ps of 60 at TT and insertion 342.5 ps of 380 at SS. New gates or resized buffers can use them up.
+     - minor
+     - Named in the plan as margins to hold. The tree's buffers are not resized, and the spare flip-flops join the nearest leaf buffer of plain registers.
+     - the own clock tree check and sign-off's clock check on 1.5 (runs power-4 and power-5)
+   * - DR-39
+     - ``REVISION`` was the metal revision of the base, which a new base breaks: 1.5 must read 1 for the locked bench, and later metal fixes on 1.3 and on 1.5 would both read 2.
+     - minor
+     - ``REVISION`` is the function revision: 0 up to 1.3, 1 on 1.4 and 1.5.
+     - the locked bench's ``ID`` reads (``config,revision``) on 1.5's RTL and netlists (run power-4)
+   * - DR-40
+     - CI has no idle CPUs: all 15 are pinned in both phases, and the plan gave none to the sixth build or to the new RTL's function checks.
+     - minor
+     - Both get CPU sets of their own, and CI must stay under 30 minutes.
+     - ``.ci/run`` from a fresh clone, timed (CI times)
 
 Second review
 -------------

@@ -378,4 +378,11 @@ The router's ECO mode moves neighbours, so the new wiring is routed in a scratch
 Release 1.5
 -----------
 
-Release 1.5 is placed and routed anew with the flow, the spare plan and the split of ``m_spl_tready`` of release 1.3, on the same outline, pins and feed points, and builds into ``build/power``. Its flow differs from 1.3's in one setting (``power/flow.patch``). The spill unit's bypass stage (Design plan, Power) adds 256 registers that sit between the skid and the output register, both of which face the FIFO's pins in the spill tile's channel. With the channel's keep-out at 50%, about half of the stage and of the output register went east of the tile, and their wires back to the channel and up to the port crossed the east spill macro on M5 to M7, where global routing was left with five or two edges over (run power-2). The spill channel's keep-out therefore allows 75% of its area to cells, while the bank channels keep 50%.
+Release 1.5 is placed and routed anew with the flow, the spare plan and the split of ``m_spl_tready`` of release 1.3, on the same outline, pins and feed points, and builds into ``build/power``. Its flow differs from 1.3's in four places (``power/flow.patch``). The spill unit's bypass stage (Design plan, Power) adds 256 registers that sit between the skid and the output register, both of which face the FIFO's pins in the spill tile's channel. With the channel's keep-out at 50%, about half of the stage and of the output register went east of the tile, and their wires back to the channel and up to the port crossed the east spill macro on M5 to M7, where global routing was left with five or two edges over (run power-2). The spill channel's keep-out therefore allows 75% of its area to cells, while the bank channels keep 50%.
+
+The bank row starts east of the south group of pins as well as east of the west strip. The pins keep their places of release 1.0, and 1.5's west units, smaller by the configuration's enable cells, alone would have started the row at 33.480 um, east of eight APB and test pins. The row therefore starts at 35.208 um, as in releases 1.2 to 1.4.
+
+The clock trunk's tap is the centre of the clock's register mass, with each clock gate counted as the registers behind it. Counted as one sink, as in 1.3, the gates of 1.5, which hold most of the west strip's registers, moved the tap 14 um east, to (133.9, 73.5) um. The branch to the lanes then ran 139 um or more, the clock net repair put a ``BUFx3`` of 61 ps on it, and the west units took their clock up to 88 ps after the others (run power-2). With the gates' registers counted, the tap lies at (112.6, 75.7) um, and the clock net repair buffers only wires over 300 um.
+
+Each spare flip-flop joins the leaf net, among those of plain registers, whose buffer is nearest to it. In 1.3 it joined the leaf of its nearest plain register, whose buffer could stand far away, and with 1.5's gates that left 14 spare flip-flops over the clock slew limit.
+

@@ -33,4 +33,36 @@ Two changes of the spill channel's keep-out were each taken to global routing, w
 
 With no keep-out the channel filled with other logic and the overflow moved to the east edge, so the spill channel's keep-out allows 75% and the bank channels keep 50% (``power/flow.patch``, Floorplan, Release 1.5). Every later layout of 1.5 and of its steps routed with no overflow.
 
-The first whole sign-off of the development build (run power-4) then found the clock slew of 14 spare flip-flops over the limit, 71.2 ps at TT for ``spare_3_sdfh0``. As in 1.3, each spare flip-flop leaves the core clock net before the tree is built and joins the leaf net of the nearest plain register after it. Release 1.5 gates the configuration's copies and the banks' eviction slots, which had been plain registers, so the nearest plain register of some clusters was now clocked from a leaf buffer up to 96 um away: ``spare_3_sdfh0`` at x = 3.0 um hung on a leaf buffer at x = 72.4 um with 14 other spares. Each spare flip-flop now joins the leaf net, among those of plain registers, whose buffer is nearest to it (``power/flow.patch``, ``flow/cts.tcl``).
+The first layouts that routed were then judged by sign-off and by the own checks, and four faults followed from the same change, the new clock gates in the west strip and the banks.
+
+.. code-block:: text
+
+   sign-off, first routed layout
+   FAIL  clocks   slew/func/TT: 71.162 ps (at most 60), spare_3_sdfh0/CLK; 14 of 18591 pins over
+   FAIL  rtl      read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+   sign-off, second routed layout
+   FAIL  slack    setup/func/SS: -0.000879 ns (at least 0), m_spl_tready to u_spill.u_ram_low.u_macro/ren_in
+   FAIL  clocks   port_skew/func/SS/clk: 0.051945 ns (at most 0.0434), u_in_slice.m_data[15]$_DFFE_PP_/CLK
+   own checks, second routed layout
+   clk_insertion_delay_ps 397.5 (at most 380) FAIL
+   clk_skew_ps 87.5 (at most 60, register latencies from 310.0 to 397.5) FAIL
+   pins_apb_test_west_of_banks 95/103 (west of the bank row at 33.480 um, not scan_out[0]) FAIL
+   spare_cluster_distance_um 21.47 (at most 20, farthest g_bank[5].u_bank._3593_) FAIL
+
+* The eviction queue's slots were written as one array from four gated processes, which the RTL check's reader keeps as a memory with four write clocks. Each slot is now a register of its own behind its gate, with the array only read.
+* As in 1.3, each spare flip-flop leaves the core clock net before the tree is built and joins a leaf net of plain registers after it. 1.5 gates the configuration's copies and the banks' slots, which had been plain registers, so the leaf of the nearest plain register could be driven from up to 96 um away: ``spare_3_sdfh0`` at x = 3.0 um hung on a buffer at x = 72.4 um with 14 other spares. Each spare flip-flop now joins the leaf whose buffer is nearest to it.
+* The trunk's tap is the centre of the sinks on the core clock net. With the west strip's configuration registers behind gates, it moved from (120.3, 70.8) um in 1.3 to (133.9, 73.5) um. The branch to the lanes then ran more than the clock net repair's 139 um, which put a ``BUFx3`` of 61 ps on it, so the lanes, the input slice, the configuration and bank 0 took their clock 60 to 88 ps after the rest. That raised the mean register latency, to which the port budgets are referred, and the input slice's port registers stood 52 ps from it. The tap now counts each gate as the registers behind it and lies at (112.6, 75.7) um, and the repair buffers only wires over 300 um. A trial with the repair change alone gave 365.8 ps of insertion and 56.7 ps of skew, and both together 350.7 ps and 48.9 ps, on the trial layout of step 3.
+* The west strip lost about 680 cells of enable logic to the configuration's gates, so the bank row, sized from it, moved 1.7 um west, past eight of the south pins, which keep 1.0's places. The row now also starts east of those pins, at 35.208 um as in 1.2 to 1.4.
+
+The setup miss on ``m_spl_tready`` had the same cause: the input budget counts from the mean register latency, which the late west raised. With the tap moved, the final layout's own checks read 344.2 ps of insertion and 32.5 ps of skew at SS, the spare check passes (102 clusters, the farthest cell 16.60 um from a centre), every pin group passes, and the port paths in the flow's report read:
+
+.. code-block:: text
+
+   m_spl_tready        setup_slow_ps 22.6  hold_fast_ps 21.0
+   spill_ready_ren_in  setup_slow_ps 23.0  hold_fast_ps 21.8
+   spill_ready_bypass  setup_slow_ps 35.5  hold_fast_ps 29.3
+   spill_ready_load    setup_slow_ps 28.3  hold_fast_ps 65.1
+   spill_ready_wen_in  paths 0
+   spill_ready_stage_load  paths 0
+
+The starting utilization is 57.42% against the floorplan's 58 +/- 0.5%, because 1.5 keeps 1.0's outline and its clock gates replace about 3,700 enable cells. The floorplan and spare checks of 1.5 print that figure as waived, with its reason, where the other releases judge it.

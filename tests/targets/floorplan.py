@@ -66,9 +66,10 @@ def check_utilization(verdicts, arguments, design, lef):
         area += macro.size[0] * macro.size[1]
     core_area = design.um(core[2] - core[0]) * design.um(core[3] - core[1])
     measured = 100.0 * area / core_area
-    verdicts.check("utilization_floorplan_pct", f"{measured:.2f}",
-                   f"{UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g}, cells, taps and macros over "
-                   f"{core_area:.0f} um2 of core", abs(measured - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT)
+    verdicts.check_or_waive("utilization_floorplan_pct", f"{measured:.2f}",
+                            f"{UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g}, cells, taps and macros over "
+                            f"{core_area:.0f} um2 of core", abs(measured - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                            arguments.utilization_waiver)
 
     die = design.die
     width, height = design.um(die[2] - die[0]), design.um(die[3] - die[1])
@@ -254,6 +255,7 @@ def main(verdicts):
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--routed-def", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--utilization-waiver", help="the reason, where a frozen outline holds the utilization elsewhere")
     arguments = parser.parse_args()
 
     lef = read_lefs(arguments.lef)

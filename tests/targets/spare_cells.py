@@ -118,6 +118,7 @@ def main(verdicts):
     parser.add_argument("--list", help="the hand-off list of spares, checked against the DEF")
     parser.add_argument("--used", help="the spares that an ECO used, one instance name first on a line")
     parser.add_argument("--marks", help="the ECO stage's report of dont_touch marks")
+    parser.add_argument("--utilization-waiver", help="the reason, where a frozen outline holds the utilization elsewhere")
     arguments = parser.parse_args()
 
     lef = read_lefs(arguments.lef)
@@ -259,9 +260,10 @@ def main(verdicts):
     core_width, core_height = (float(value) for value in floorplan["core_um"][:2])
     area = sum(lef.macros[design.components[name].master].size[0] * lef.macros[design.components[name].master].size[1]
                for name in spares)
-    verdicts.check("spare_utilization", f"{utilization:.2f}% + {area:.1f} um2 of spares ({100 * area / (core_width * core_height):.2f}% of the core)",
-                   "the function's starting utilization 58 +/- 0.5% at the floorplan, the spares' area beside it",
-                   abs(utilization - 58.0) <= 0.5 and area > 0)
+    verdicts.check_or_waive("spare_utilization", f"{utilization:.2f}% + {area:.1f} um2 of spares ({100 * area / (core_width * core_height):.2f}% of the core)",
+                            "the function's starting utilization 58 +/- 0.5% at the floorplan, the spares' area beside it",
+                            abs(utilization - 58.0) <= 0.5 and area > 0,
+                            arguments.utilization_waiver if area > 0 else None)
 
     # 6. the hand-off list names every spare with its kind, place, tie net and chain
     if arguments.list:

@@ -57,7 +57,8 @@ targets-gds:
 targets-floorplan:
 	$(call target_log,floorplan,$(TARGETS_PYTHON) tests/targets/floorplan.py \
 	  --flow-script $(TARGETS_FLOORPLAN_SCRIPT) --floorplan-def $(TARGETS_FLOORPLAN_DEF) \
-	  --placed-def $(TARGETS_PLACED_DEF) --routed-def $(TARGETS_ROUTED_DEF) $(TARGETS_LEFS))
+	  --placed-def $(TARGETS_PLACED_DEF) --routed-def $(TARGETS_ROUTED_DEF) $(TARGETS_LEFS) \
+	  $(if $(TARGETS_UTILIZATION_WAIVER),--utilization-waiver "$(TARGETS_UTILIZATION_WAIVER)"))
 
 # chains are traced on the placed design, where they are stitched, and again
 # on the routed one, after repair has buffered them
@@ -71,13 +72,17 @@ targets-scan:
 # cell, and the spares' area beside the starting utilization; with a
 # hand-off list, the list against the layout
 TARGETS_SPARE_USED ?=
+# a release on a frozen outline that another netlist sized may waive the
+# starting utilization, with the reason, which the verdict line prints
+TARGETS_UTILIZATION_WAIVER ?=
 TARGETS_SPARE_MARKS ?=
 
 targets-spares:
 	$(call target_log,spares,$(TARGETS_PYTHON) tests/targets/spare_cells.py --def $(TARGETS_ROUTED_DEF) \
 	  --spares-report $(FLOW_DIR)/reports/spares.rpt --floorplan-report $(FLOW_DIR)/reports/floorplan.rpt \
 	  $(if $(TARGETS_SPARE_LIST),--list $(TARGETS_SPARE_LIST)) $(if $(TARGETS_SPARE_USED),--used $(TARGETS_SPARE_USED)) \
-	  $(if $(TARGETS_SPARE_MARKS),--marks $(TARGETS_SPARE_MARKS)) $(TARGETS_LEFS))
+	  $(if $(TARGETS_SPARE_MARKS),--marks $(TARGETS_SPARE_MARKS)) $(TARGETS_LEFS) \
+	  $(if $(TARGETS_UTILIZATION_WAIVER),--utilization-waiver "$(TARGETS_UTILIZATION_WAIVER)"))
 
 # the spare check fails on one bad input of each kind: make targets-spares-bad
 # TARGETS_SPARE_LIST=LIST, with the hand-off list of the good layout

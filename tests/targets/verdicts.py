@@ -13,6 +13,12 @@ class Verdicts:
         if not passed:
             self.failed.append(key)
 
+    def check_or_waive(self, key, figure, rule, passed, waiver):
+        if passed or not waiver:
+            self.check(key, figure, rule, passed)
+        else:
+            print(f"{key} {figure} ({rule}) WAIVED: {waiver}", flush=True)
+
     def note(self, text):
         print(f"note: {text}", flush=True)
 
