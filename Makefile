@@ -284,7 +284,10 @@ CI_ECO2_FUNCTION_CPUS ?= 8-10
 CI_POWER_FUNCTION_CPUS ?= 11-14
 CI_ECO2_CPUS ?= 7-10
 
+# the patched copies are made first, since two makes that both judge a copy's
+# key at once would race on its key file
 test:
+	$(MAKE) -j1 eco2-src power-src
 	$(MAKE) -j3 --output-sync=recurse test-frozen test-eco2-function test-power-function
 	$(MAKE) -j5 --output-sync=recurse test-eco1 test-1150 test-spares test-eco2 test-power
 
@@ -300,7 +303,7 @@ test-frozen:
 # the patched copy of ECO 2 needs no layout, so its function checks run on
 # the CPUs that release 1.0's build leaves idle
 test-eco2-function:
-	$(MAKE) -j1 eco2-src
+	@test -f $(E2_SRC)/.done || { echo "test-eco2-function: make eco2-src first"; exit 1; }
 	taskset -c $(CI_ECO2_FUNCTION_CPUS) signoff run signoff/vsf_eco2.toml --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/ci-eco2-function
 
@@ -354,10 +357,11 @@ ci-eco2-checks:
 # release 1.5: the bench, mutants and coverage of its RTL and the spill and
 # bank comparison with 1.4 need no layout
 test-power-function:
-	$(MAKE) -j1 eco2-src power-src
+	@test -f $(E2_SRC)/.done -a -f $(P_SRC)/.done || { echo "test-power-function: make eco2-src power-src first"; exit 1; }
 	taskset -c $(CI_POWER_FUNCTION_CPUS) signoff run signoff/vsf_1150_power.toml --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/ci-power-function
-	$(MAKE) -j1 power-compare CPUS=$(CI_POWER_FUNCTION_CPUS)
+	$(MAKE) -j1 power-compare-bad COMPARE_OLD=$(E2_SRC)/rtl COMPARE_NEW=$(P_SRC)/rtl COMPARE_MODELS=$(P_SRC)/sim \
+	  COMPARE_DIR=$(P_DIR)/compare PIN="taskset -c $(CI_POWER_FUNCTION_CPUS)"
 
 # release 1.5's layout from 1.0's pins, its violations and slack, its DEF,
 # floorplan, scan and spare targets, the early and frozen checks, and its
