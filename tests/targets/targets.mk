@@ -28,7 +28,7 @@ TARGET_CHECKS = clock slvt straps gds floorplan scan $(TARGETS_SPARES)
 define target_log
 	@mkdir -p $(TARGETS_DIR)
 	@$(2) > $(TARGETS_DIR)/$(1).log 2>&1; status=$$?; \
-	  shown='^[a-zA-Z_0-9]+ .*(PASS|FAIL)$$|^note:|cannot read'; \
+	  shown='^[a-zA-Z_0-9]+ .*((PASS|FAIL)$$| WAIVED: )|^note:|cannot read'; \
 	  grep -E "$$shown" $(TARGETS_DIR)/$(1).log; \
 	  if [ $$status -ne 0 ]; then grep -v -E "$$shown" $(TARGETS_DIR)/$(1).log | tail -3; echo "targets-$(1): exit $$status"; fi; \
 	  exit $$status
