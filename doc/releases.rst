@@ -1,7 +1,7 @@
 Releases
 ========
 
-Dufftown-VSF has five releases. Release 1.0 is the frozen design at 1.05 GHz. Release 1.1 changes its function by an ECO on the routed database of 1.0, and release 1.2, speed grade 1150, lays that function out anew for a core clock of 0.868 ns. Release 1.3 places the grade anew with spare cells, and release 1.4 changes the function again in metal alone on 1.3. The frozen RTL, bench and flow stay as release 1.0 left them, and the lock holds ``rtl/`` and ``tb/``. Each later release is built from patches in its own copy under ``build/``, so that no release changes the files or the database of another.
+Dufftown-VSF has six releases. Release 1.0 is the frozen design at 1.05 GHz. Release 1.1 changes its function by an ECO on the routed database of 1.0, and release 1.2, speed grade 1150, lays that function out anew for a core clock of 0.868 ns. Release 1.3 places the grade anew with spare cells, release 1.4 changes the function again in metal alone on 1.3, and release 1.5 lays 1.4's function out anew with less power as the next base. The frozen RTL, bench and flow stay as release 1.0 left them, and the lock holds ``rtl/`` and ``tb/``. Each later release is built from patches in its own copy under ``build/``, so that no release changes the files or the database of another.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +36,11 @@ Dufftown-VSF has five releases. Release 1.0 is the frozen design at 1.05 GHz. Re
      - ``signoff/vsf_eco2.toml``
      - ``build/eco2/flow/7_eco``
      - ``make eco2-check``, eecbb5f3…6756
+   * - 1.5
+     - 2960a6f
+     - ``signoff/vsf_1150_power.toml``
+     - ``build/power/flow/6_final``
+     - ``make power-check``, b9eeb5b0…1c65
 
 No release is signed off. Each whole sign-off ends in SIGNOFF OPEN with the router check's rules item as the only open item, a tool item (README, Open items and known weaknesses). A release run, ``signoff run CONFIGURATION --release``, allows no open item and therefore ends in SIGNOFF FAIL on that item alone. Each release leaves the earlier ones unchanged, and after release 1.4 ``make frozen-check``, ``make eco1-check``, ``make g1150-check`` and ``make spares-check`` still find the final DEFs of 1.0 to 1.3 byte for byte.
 

@@ -407,3 +407,31 @@ Release 1.4 is judged by the checks of 1.3 on its own layout, run in the patched
 * The spare check, told the used spares (``used_spares.txt`` of the patch stage) and the final stage's report of dont_touch marks, lists each used spare with its nets and requires it to stand as a fixed cell of its planned master and place, exempts it alone from the tied-input and open-output rules, and requires every spare gate, tie cell and tie net to carry its mark. The spare flip-flops carry none, as in 1.3. ``make targets-spares-bad`` adds cases with a used spare missing or moved, a rewired spare not listed, an unused spare untied and a mark cleared or missing, and each fails.
 
 On the layout of run eco2-2 all of them pass, with the scan shift through the nine chains of 1.3 on the ECO netlist and the proof of that netlist against the patched RTL. ``make eco2-gates-x`` runs the four-state reset run on the ECO netlist, which passes there and fails on 1.3's netlist at its first ``ID`` read (run eco2-8). The proof is not equivalent for 1.3's final netlist and for a scratch patch whose revision term is not qualified by the read's load enable (run eco2-2).
+
+Release 1.5
+-----------
+
+Release 1.5 changes the spill unit and the banks for power (Design plan, Power) and keeps 1.4's function at the ports and registers. Its RTL is 1.4's with the three measure patches, and it is judged by the locked bench, model and runs of 1.4 unchanged, on the patched RTL, on the synthesized netlist and on the final netlist. Coverage and mutants come from the locked bench alone, and no mutant survives in the new logic (run power-4).
+
+The locked bench checks each frame's spilled voxels as a multiset, so it cannot see a spill stream in the wrong order or a word lost in the bypass stage. An own check, ``make power-compare`` (``tests/power``), compares the changed units with release 1.4's and runs in CI and in ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - stimulus
+     - judged
+   * - spill units
+     - 1.4's unit, renamed, and 1.5's from one random source: groups of zero to four voxels at each unit's own ``ready``, frame ends, core resets in one frame of eight, and ``m_spl_tready`` high, toggling every cycle, random, or low for 150 to 750 cycles so that the FIFO fills and drains; 2,000 frames for each of five seeds
+     - every word against the spilled voxels in order, then both units' beats (kept data, ``tkeep``, ``tlast``) in order with cycles ignored; a frame whose words were not all shown on the port when ``end_frame`` rose must end on its last word with ``tlast`` in 1.5, and may end either way in 1.4
+   * - banks
+     - 1.4's bank and 1.5's from the same inputs: colliding sets and codes, runs that reach the count limit, aging and ``MIN_COUNT`` changed per frame, flushes, held evictions and resets; five seeds
+     - every output port in every cycle; a run fails if a kind of operation never occurs
+   * - side bench of ``vsf``
+     - directed cases: ``m_spl_tready`` toggling every cycle, random readiness, the FIFO filling and draining through the bypass, a last word bypassed just before the frame end, a lone last voxel, core resets with two, three and six words waiting, a merge followed by an install on the same set, and frame ends swept against stalls
+     - the spill stream word by word in its bank's eviction order, the voxel stream in code order, both against the reference model
+   * - bad copies
+     - a spill unit whose output register takes the bypass stage ahead of the word read from the FIFO, one whose last bypassed word loses ``tlast``, and a bank whose merge no longer writes the sum
+     - each must be rejected by the comparison, and the check fails if one is not
+
+The unit comparisons assume what the top guarantees: ``end_frame`` rises at least one cycle after the unit takes the frame's last group, frames are at least four cycles apart, and a core reset lasts at least 24 cycles. The bank comparison drives one bank (bank 5) with ``test_en`` at 0, and compares the eviction data only while a bank asserts ``ev_valid``. Everything runs in two states; the four-state and start-state runs of the locked bench on 1.5's RTL and final netlist stand beside it.

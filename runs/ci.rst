@@ -26,3 +26,11 @@ CI runs ``.ci/run``, which runs ``make test`` in a fresh clone with an empty ``H
      - 1,111
      - otherwise idle machine, five final DEFs checked
      - release 1.0 at 341, ECO 2 at 980, ECO 1 (the last) at 1,111
+   * - 2960a6f, release 1.5
+     - failed in its first minute
+     - ECO 2's and 1.5's function checks both made ECO 2's copy at once, and one make found the other's key file gone (``mv: cannot stat 'build/flow/keys/eco2_src.new'``)
+     -
+   * - 95ad0b4, release 1.5 with both patched copies made before the first phase
+     - 1,694
+     - beside the clean-clone run signoff-9 on CPUs 0 to 7 and sign-off's power runs of run power-3 on CPUs 8 to 14; six final DEFs checked, and the comparison of run power-5 passed 10 of 10 with each bad copy rejected
+     -
