@@ -63,6 +63,38 @@ vsf_1150,setup_slack_ns,0.026899
 vsf_1150,synth_cells,85222
 vsf_1150,timed_endpoints,76175
 vsf_1150,wire_length_um,679299
+vsf_1150_power,bench_age_first_out_cycles,12848
+vsf_1150_power,bench_age_out_cycles,4803
+vsf_1150_power,bench_apply_handshake_cycles,52
+vsf_1150_power,bench_cycles,10531
+vsf_1150_power,bench_hold_age_first_out_cycles,15333
+vsf_1150_power,bench_line_points_per_cycle,4
+vsf_1150_power,bench_one_bank_evicting_ops_per_cycle,0.895
+vsf_1150_power,bench_one_bank_ops_per_cycle,1
+vsf_1150_power,bench_plane_points_per_cycle,4
+vsf_1150_power,bench_points_per_cycle,3.441
+vsf_1150_power,bench_points_per_voxel,2.12
+vsf_1150_power,bench_reset_ready_cycles,141
+vsf_1150_power,bench_snapshot_handshake_cycles,33
+vsf_1150_power,bench_spill_fraction,0.98
+vsf_1150_power,bench_split_points_per_cycle,3.206
+vsf_1150_power,bench_window_1_keys_points_per_cycle,3.23
+vsf_1150_power,bench_window_2_keys_points_per_cycle,3.23
+vsf_1150_power,bench_window_3_keys_points_per_cycle,3.23
+vsf_1150_power,bench_window_4_keys_points_per_cycle,3.23
+vsf_1150_power,cell_area_um2,15199.4
+vsf_1150_power,core_area_um2,32796.8
+vsf_1150_power,die_area_um2,34414.6
+vsf_1150_power,excepted_endpoints,1686
+vsf_1150_power,exceptions,17
+vsf_1150_power,hold_slack_ns,0.008386
+vsf_1150_power,max_delays_ns,5.868
+vsf_1150_power,period_ns,0.868
+vsf_1150_power,power_mw,102.361
+vsf_1150_power,setup_slack_ns,0.017495
+vsf_1150_power,synth_cells,80715
+vsf_1150_power,timed_endpoints,77553
+vsf_1150_power,wire_length_um,672189
 vsf_1150_spares,bench_age_first_out_cycles,12931
 vsf_1150_spares,bench_age_out_cycles,4749
 vsf_1150_spares,bench_apply_handshake_cycles,52
