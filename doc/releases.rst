@@ -330,3 +330,14 @@ The nets that ECO 2 added or changed, on the whole die with the cells, the suppl
 Its sign-off configuration, ``signoff/vsf_eco2.toml``, has the grade's locked limits and a ``[frozen]`` table that starts from 1.3's final DEF and holds the clock tree, the placement, the base layers and V4 to M7. ``make eco2-handoff`` writes its views from ``build/eco2/flow/7_eco`` to ``build/eco2/handoff``, with the list of spares marked used or free, the change list (``vsf_changes.txt``) and the list of changed masks (``vsf_masks.txt``).
 
 The figures of 1.4 are given in the README (Results), from runs eco2-2, eco2-7 and signoff-8 on the DEF of 1.4. Every grade target is met and judged at 0.868 ns except the router check's rules item. Run eco2-7 ran the sign-off on the development build in two parts, and every check passed but the router tool item. ECO 2's part of ``make signoff``, ``make final spares signoff-eco2``, then ran from a clean clone of the release commit in 5,203 s. It rebuilt the DEFs of 1.3 and 1.4 byte for byte, passed every own check of ECO 2 and ended with SIGNOFF OPEN, 27 checks passed and the router tool item alone (run signoff-8). The release run, with the record of run signoff-8, ends in SIGNOFF FAIL on the router tool item alone, with 29 checks passed and the record matched in 34 of 34 figures (run release-5). The records of these runs were committed after the release commit and change no input of the build. The whole ``make signoff``, with five configurations, was not run for 1.4. It would take about five hours.
+
+Release 1.5: power recovery
+---------------------------
+
+Release 1.5 is speed grade 1150 with the function of release 1.4, laid out anew on all layers with the spare plan of release 1.3, and the next base for metal fixes. Its configuration is ``signoff/vsf_1150_power.toml``, which includes the grade's limits with a goal of at most 111.0 mW on the workload, and adds a goal that the throughput stays at 1.4's 3.441 points a cycle. The sources are copied to ``build/power/src`` with the patches of ECO 1, the grade, the spares and ECO 2, then ``power/flow.patch`` and the three measure patches, and the copy builds into ``build/power`` with 1.0's DEF for its pins (``make power``).
+
+Before any measure was built, sign-off's per-instance power of 1.4 set each measure's expected saving (run power-1). The spill bypass saved 8.37 mW against 8.6 expected, the bank write split 4.83 mW against 5.5, and the register clock gates 7.48 mW against 4.8, each measured on a routed layout of its own (run power-3). Release 1.5 draws 102.4 mW on the workload, 21.1 mW under 1.4.
+
+The first layouts overflowed over the east spill macro and, once routed, broke the clock targets, the port skew and one setup path on ``m_spl_tready``, all from the new gates in the west strip (runs power-2 and power-4). The spill channel's keep-out, the trunk's tap, the clock net repair, the bank row and the spare flip-flops' clock were changed in the flow (Floorplan, Release 1.5). The own checks then passed, with the starting utilization of 57.42% waived because the outline is 1.0's (run power-5), and the comparison of the spill units and banks with 1.4's passed and rejected each bad copy (runs power-5 and CI).
+
+The whole sign-off from a clean clone of the release commit ended in SIGNOFF OPEN with the router tool item alone, 27 checks passed and every own check passed, in 5,113 s (run signoff-9). The figures of 1.5 are given in the README (Results), and the release run in run release-6.

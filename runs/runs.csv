@@ -62,3 +62,8 @@ signoff-8,7_eco,release 1.4 ECO 2 metal stage on 1.3,20.2,0.0,9.9,0,0,20458,make
 release-5,7_eco,release 1.4 ECO 2 metal stage on 1.3,20.2,0.0,9.9,0,0,20458,release run of 777e401 with the record of signoff-8: SIGNOFF FAIL on the router rules tool item alone; 29 passed; record 34 of 34
 routing-3,7_eco,release 1.4 ECO 2 metal stage on 1.3,,,,,,,router check alone with signoff 1.6d: rules stops at DRT-0233 as before; a trial technology without V9 and Pad (not the product's) passes 6 of 6 on 1.4's wiring with the Pad lines taken out of a copy of the DEF
 power-1,7_eco,release 1.4 ECO 2 metal stage on 1.3,,,,,,,sign-off power and drop alone: 123.42 mW and 2.86%; per-instance table by unit and kind; spill macro ports 9.21 mW bank macro ports 42.25 mW registers 25.39 mW; expected savings set for release 1.5
+power-2,5_1_groute,release 1.5 first layouts,,,,5,,,step 1 and 1.5 overflowed over the east spill macro with the spill channel at 50%; 75% routed; then spare clock slew 71.2 ps; west 60 to 88 ps late from a BUFx3 on a long clock branch; bank row past 8 south pins; fixed in power/flow.patch
+power-3,6_final,release 1.4 to 1.5 by measure,,,,,,,sign-off power and drop alone on routed layouts of steps 0 to 2: 123.04 114.67 109.84 mW; 1.5 102.36 mW in signoff-9; savings 8.37 4.83 7.48 mW against 8.6 5.5 4.8 expected
+power-4,6_final,release 1.5 development build,-0.9,-1.1,8.3,0,0,,two whole sign-offs: rtl ($mem_v2) and clock slew first; then setup -0.9 ps on m_spl_tready to ren_in and port skew 51.9 ps; router tool item; 102.93 and 102.99 mW
+power-5,6_final,release 1.5,,,,,0,,own checks of the release commit: targets (utilization 57.42% waived) spares scan shift equivalence four-state start states views and the comparison with 1.4 (10 of 10) all pass
+signoff-9,6_final,release 1.5,17.5,0.0,8.4,0,0,20418,make final power signoff-power --record at 2960a6f from a clean clone in 5113 s: SIGNOFF OPEN with the router tool item alone; 27 passed; every own check passed; 102.36 mW; drop 1.79% and 2.50%
