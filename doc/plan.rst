@@ -152,7 +152,7 @@ A functional change after release 1.0 is made as an ECO. The frozen RTL, bench a
 Power
 -----
 
-Release 1.5 is speed grade 1150 with the function of release 1.4, built anew on all layers with less power, and the base for later metal fixes with the spare plan of release 1.3. Release 1.4 draws 123.4 mW on the workload at TT (run signoff-8), and 1.5 must draw at most 111.0 mW on the same run and window. Before any change was built, sign-off's per-instance power of 1.4 was sorted by unit and by kind, and each measure's saving was set from it (run power-1). The macros' own ports draw 51.5 mW, 9.2 mW of it in the spill FIFO, and the registers 25.4 mW, most of them in the banks behind a clock gate that is open nearly every cycle. Each measure is a patch of its own (``power/measureN_*.patch``), applied after ECO 1 and ECO 2, and only cycles that the Interface specification leaves free change. ``REVISION`` stays 1.
+Release 1.5 is speed grade 1150 with the function of release 1.4, built anew on all layers with less power, and the base for later metal fixes with the spare plan of release 1.3. Release 1.4 draws 123.4 mW on the workload at TT (run signoff-8), and 1.5 must draw at most 111.0 mW on the same run and window. Before any change was built, sign-off's per-instance power of 1.4 was sorted by unit and by kind, and each measure's saving was set from it (run power-1). The macros' own ports draw 51.5 mW, 9.2 mW of it in the spill FIFO, and the registers 25.4 mW, most of them in the banks behind a clock gate that is open nearly every cycle. Each measure is a patch of its own (``power/measureN_*.patch``), applied after ECO 1 and ECO 2, and only cycles that the Interface specification leaves free change. ``REVISION`` stays 1. On routed layouts of their own, the bypass saved 8.4 mW, the write split 4.8 mW and the clock gates 7.5 mW, and 1.5 draws 102.4 mW (runs power-3 and signoff-9).
 
 The spill unit has a bypass stage of two 128-bit words beside the FIFO macros, each word with its own clock gate. A word from the skid goes into the stage when the FIFO is empty and the stage's registered count is below two, and into the FIFO otherwise. The FIFO is read only while the stage is empty, and the word already read from the macros goes to the output register ahead of the stage, so words leave in the order of spilling. A steady stream keeps one word in the stage, so the FIFO macros are clocked only after ``m_spl_tready`` has held the stream back. ``m_spl_tready`` pops the stage and loads the output register, but it reaches neither the stage's nor the macros' write enables, which come from registered state and the skid. A one-word stage decided from registered state alone would send most words back into the macros, and one decided with ``m_spl_tready`` would bring the port to the write enables.
 
