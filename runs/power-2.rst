@@ -66,3 +66,22 @@ The setup miss on ``m_spl_tready`` had the same cause: the input budget counts f
    spill_ready_stage_load  paths 0
 
 The starting utilization is 57.42% against the floorplan's 58 +/- 0.5%, because 1.5 keeps 1.0's outline and its clock gates replace about 3,700 enable cells. The floorplan and spare checks of 1.5 print that figure as waived, with its reason, where the other releases judge it.
+
+At placement, with ideal clocks and estimated wires, the same report (``make power-port-paths PATHS_STAGE=3_place``) read:
+
+.. code-block:: text
+
+   s_pts_tvalid  setup_slow_ps 60.4  hold_fast_ps 26.3
+   m_spl_tvalid  setup_slow_ps 43.9  hold_fast_ps 76.1
+   m_spl_tready  setup_slow_ps 62.4  hold_fast_ps 19.3
+   spill_ren_in  setup_slow_ps 92.7  hold_fast_ps 19.3
+   spill_gate_enable  setup_slow_ps 170.3  hold_fast_ps 47.1
+   spill_ready_ren_in  setup_slow_ps 92.7  hold_fast_ps 19.3
+   spill_ready_bypass  setup_slow_ps 62.4  hold_fast_ps 63.2
+   spill_ready_load  setup_slow_ps 170.3  hold_fast_ps 47.1
+   window_insert  setup_slow_ps 33.8  hold_fast_ps 33.8
+   spill_ready_wen_in  paths 0
+   spill_ready_stage_load  paths 0
+
+Sign-off names the worst path of each corner: at SS ``m_spl_tready`` to the spill read gate at +23.6 ps, against +23.1 ps in 1.3, and at TT and FF ``m_spl_tready`` to ``u_spill.u_ram_low.u_macro/ren_in`` at +84.1 and +117.7 ps, the worst setup paths of those corners (run signoff-9).
+
