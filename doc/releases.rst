@@ -340,4 +340,4 @@ Before any measure was built, sign-off's per-instance power of 1.4 set each meas
 
 The first layouts overflowed over the east spill macro and, once routed, broke the clock targets, the port skew and one setup path on ``m_spl_tready``, all from the new gates in the west strip (runs power-2 and power-4). The spill channel's keep-out, the trunk's tap, the clock net repair, the bank row and the spare flip-flops' clock were changed in the flow (Floorplan, Release 1.5). The own checks then passed, with the starting utilization of 57.42% waived because the outline is 1.0's (run power-5), and the comparison of the spill units and banks with 1.4's passed and rejected each bad copy (runs power-5 and CI).
 
-The whole sign-off from a clean clone of the release commit ended in SIGNOFF OPEN with the router tool item alone, 27 checks passed and every own check passed, in 5,113 s (run signoff-9). The figures of 1.5 are given in the README (Results), and the release run in run release-6.
+The whole sign-off from a clean clone of the release commit ended in SIGNOFF OPEN with the router tool item alone, 27 checks passed and every own check passed, in 5,113 s (run signoff-9). The release run ended in SIGNOFF FAIL on that item alone, with 29 checks passed, the lock matched and the record matched 34 of 34 (run release-6). The figures of 1.5 are given in the README (Results).
