@@ -31,12 +31,14 @@ all: gds pictures
 
 # a stage runs again when the content of its inputs changes, not their dates:
 # each key file holds a hash of the inputs and the key of the stage before,
-# and is rewritten only when that hash changes
+# and is rewritten only when that hash changes. The new hash goes to a file
+# of its own and replaces the key by a rename, so that two makes that judge
+# one key at once (the lanes of make signoff) cannot race on it.
 define key_rule
 $(KEYS)/$(1): $(2) FORCE
 	@mkdir -p $(KEYS)
-	@sha256sum $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key: $(1) changed"; fi
+	@new=$$$$(mktemp $$@.new.XXXXXX) && sha256sum $(2) | sha256sum > $$$$new && \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "key: $(1) changed"; fi
 endef
 
 PLATFORM_INPUTS = flow/setup_tech.py $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/setRC.tcl \
@@ -379,8 +381,8 @@ test-power:
   test-power-function test-power
 
 # every level from a clean checkout to GDS, the own checks and the sign-off,
-# for the frozen design, ECO 1, speed grade 1150, the base with spares of
-# release 1.3 and ECO 2; every check runs, and the failures are listed at the end
+# for each release: the frozen design, ECO 1, speed grade 1150, the base with
+# spares of release 1.3, ECO 2 and release 1.5
 OWN_CHECKS = frozen-check targets scan-shift equiv-final sim-x sim-starts handoff-check
 ECO_OWN_CHECKS = eco1-check eco1-targets eco1-scan-shift eco1-equiv eco1-sim-x eco1-sim-starts eco1-handoff-check
 SIGNOFF_FLAGS ?=
@@ -408,15 +410,24 @@ signoff-1150: g1150 g1150-handoff
 signoff-spares: spares spares-handoff
 	$(call signoff_run,vsf_1150_spares,$(S_OWN_CHECKS))
 
+# make signoff runs the six releases' parts in two lanes side by side, each on
+# a CPU set of its own with THREADS threads, since one sign-off peaks at about
+# 16 GiB and three at once exhaust the machine's 48 GiB. Lane A builds
+# release 1.0's layout, whose DEF gives every later layout its pins, then
+# runs 1.0, 1.1 (on 1.0's routed database) and 1.2; lane B synthesizes 1.2
+# while 1.0's layout is built, then runs 1.3, 1.4 (on 1.3's routed database)
+# and 1.5. Every part runs whatever the others did; the schedule's table
+# (each step's wall time and peak memory) and every failure are listed at
+# the end. The patched copies are made first, before the lanes judge them.
+SIGNOFF_LANE_A ?= 0-7
+SIGNOFF_LANE_B ?= 8-14
+SIGNOFF_SCHEDULE = $(BUILD)/signoff/schedule
+
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-frozen || failed="$$failed frozen"; \
-	$(MAKE) --no-print-directory signoff-eco1 || failed="$$failed eco1"; \
-	$(MAKE) --no-print-directory signoff-1150 || failed="$$failed 1150"; \
-	$(MAKE) --no-print-directory signoff-spares || failed="$$failed spares"; \
-	$(MAKE) --no-print-directory signoff-eco2 || failed="$$failed eco2"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the five designs passed their own checks, and sign-off did not fail"
+	$(MAKE) --no-print-directory -j1 eco1-src g1150-src spares-src eco2-src power-src
+	$(PYTHON) signoff/schedule.py --out $(SIGNOFF_SCHEDULE) --threads $(THREADS) --make $(MAKE) \
+	  --lane A=$(SIGNOFF_LANE_A):final,signoff-frozen,signoff-eco1,signoff-1150 \
+	  --lane B=$(SIGNOFF_LANE_B):g1150-synth,@final,signoff-spares,signoff-eco2,signoff-power
 
 # a released database's final DEF is byte for byte that of its release:
 # 1.0's 6_final.def, ECO 1's 7_eco.def of release 1.1, and the grade's
