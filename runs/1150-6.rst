@@ -32,7 +32,7 @@ Own checks on the same build (``make g1150-targets``, ``g1150-scan-shift``, ``g1
 * Scan shift through all nine chains of the final netlist at ``scan_en`` 1: 256 bits compared on each chain, no mismatch.
 * The four-state run and 36 of 36 start-state runs pass at 0.868 ns.
 * Hand-off views: the first run of the check failed on its read-back of the Liberty views, by 82 to 85 ps on the setup arcs of every corner, because the check's top still clocked ``clk`` at 0.952 ns. The grade's copy of that top now takes 0.868 ns (``grade1150/handoff.patch``), and the check then passed on the views of the same database: every corner's Liberty view read back within 1.9 ps of the block's own timing on every arc (``s_pts_tvalid`` +1.20 ps, ``m_vox_tvalid`` -1.45 ps, ``m_spl_tvalid`` -1.90 ps at SS), the written constraints of both modes give the project's slack within 0.001 ps, and the LEF, SPEF, GDS and netlist checks pass.
-* The equivalence tool proves the final netlist equal to the grade's RTL (``make g1150-equiv-final``, EQUIVALENT, exit 0).
+* The equivalence tool proves the final netlist equal to the grade's RTL (``make g1150-equiv-final``, proved equal, exit 0).
 
 .. list-table::
    :header-rows: 1

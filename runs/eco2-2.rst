@@ -71,7 +71,7 @@ Own checks, each run on this layout (``make eco2-targets``, ``eco2-masks``, ``ec
    mask_M5 50/0 0.0000 um2 SAME (must be the same) PASS
    changed_masks M2 V1 V2 M3 V3 M4
    chain 0 length 2209 inverting 1 compared 256 mismatches 0     (and chains 1 to 8 alike)
-   Verdict: EQUIVALENT (exit 0): ... mode replace ...
+   the equivalence tool: proved equal (exit 0)
    view_voxels_output_ss_ps -2.34 (m_vox_tvalid slack 96.79 in the top against 99.13 in the block, within 5) PASS
    handoff-check: every check passed
 

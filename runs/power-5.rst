@@ -23,7 +23,7 @@ The own checks of release 1.5 ran as the first part of ``make signoff-power`` in
    spare_cluster_distance_um 16.60, spare_kind_distance_um 17.36 (at most 20) PASS
    spare_utilization 57.42% + 175.5 um2 of spares (0.54% of the core) WAIVED (as above)
    chain 0 to 8: compared 256, mismatches 0 (scan shift through the final netlist)
-   eqcheck: EQUIVALENT (exit 0), the final netlist against the patched RTL
+   the equivalence tool: proved equal (exit 0), the final netlist against the patched RTL
    four-state run on the netlist PASS; four-state run PASS (RTL)
    start-state runs: 36 of 36 PASS
    hand-off views: every item PASS, with the list of spares

@@ -17,4 +17,4 @@ signoff-6: make signoff as one command, at release 1.2
 
 Each verdict is SIGNOFF OPEN with the router tool item alone, and each record check matched ``runs/signoff.csv`` in 34 of 34 figures. The lock check has nothing to compare in a clone outside the project's workplace, so it is N/A here; it passed in the development tree (runs 1150-6 and release-3). The grade's final DEF came out byte for byte as that of run 1150-6 (SHA-256 1823b12b…f20d).
 
-Every own check passed for each design: the layout targets (``clk`` insertion and skew 367.2 and 34.1 ps at SS for 1.0 and ECO 1, 321.9 and 18.2 ps for the grade), the scan shift through nine chains, the final netlist proved equal to its RTL (EQUIVALENT, exit 0, three times), the four-state runs, 108 of 108 start-state runs, and the hand-off views.
+Every own check passed for each design: the layout targets (``clk`` insertion and skew 367.2 and 34.1 ps at SS for 1.0 and ECO 1, 321.9 and 18.2 ps for the grade), the scan shift through nine chains, the final netlist proved equal to its RTL (proved equal, exit 0, three times), the four-state runs, 108 of 108 start-state runs, and the hand-off views.

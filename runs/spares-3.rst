@@ -33,7 +33,7 @@ What the checks make of the spares, from their reports:
 Own checks on the same build (``make spares-scan-shift``, ``spares-equiv-final``, ``spares-sim-x``, ``spares-sim-starts``, ``spares-handoff-check``, and ``spares-targets`` in run spares-2), every one passed:
 
 * Scan shift through all nine chains of the final netlist at ``scan_en`` 1: 256 bits compared on each chain, no mismatch.
-* The equivalence tool proves the final netlist equal to the RTL (``make spares-equiv-final``, EQUIVALENT, exit 0): 18,382 registers in the netlist against 18,280 in the reference, the 102 spare flip-flops proved with registers free.
+* The equivalence tool proves the final netlist equal to the RTL (``make spares-equiv-final``, proved equal, exit 0): 18,382 registers in the netlist against 18,280 in the reference, the 102 spare flip-flops proved with registers free.
 * The four-state run and 36 of 36 start-state runs pass at 0.868 ns.
 * Hand-off views: every view checked, the list of spares included (1,632 of 1,632 spares listed with kind, place, cluster, tie net and chain); each corner's Liberty view reads back within 2.34 ps of the block (``m_vox_tvalid`` -2.34 ps at SS).
 
