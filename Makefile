@@ -289,7 +289,7 @@ CI_ECO2_CPUS ?= 7-10
 # the patched copies are made first, since two makes that both judge a copy's
 # key at once would race on its key file
 test:
-	$(MAKE) -j1 eco2-src power-src
+	$(MAKE) -j1 eco2-src power-src schedule-bad
 	$(MAKE) -j3 --output-sync=recurse test-frozen test-eco2-function test-power-function
 	$(MAKE) -j5 --output-sync=recurse test-eco1 test-1150 test-spares test-eco2 test-power
 
@@ -423,6 +423,11 @@ SIGNOFF_LANE_A ?= 0-7
 SIGNOFF_LANE_B ?= 8-14
 SIGNOFF_SCHEDULE = $(BUILD)/signoff/schedule
 
+# the scheduler run on a stand-in for make, with a step that fails: it must
+# run every step, wait where told, and exit 1 naming the failed step
+schedule-bad:
+	sh tests/schedule/schedule_bad.sh $(BUILD)/signoff/schedule-bad
+
 signoff:
 	$(MAKE) --no-print-directory -j1 eco1-src g1150-src spares-src eco2-src power-src
 	$(PYTHON) signoff/schedule.py --out $(SIGNOFF_SCHEDULE) --threads $(THREADS) --make $(MAKE) \
@@ -448,7 +453,7 @@ endef
 frozen-check: $(FLOW_DIR)/6_final.def
 	$(call def_check,$(FLOW_DIR)/6_final.def,$(FROZEN_DEF_SHA256),1.0)
 
-.PHONY: test signoff signoff-frozen signoff-eco1 signoff-1150 signoff-spares frozen-check eco1-check g1150-check spares-check
+.PHONY: test schedule-bad signoff signoff-frozen signoff-eco1 signoff-1150 signoff-spares frozen-check eco1-check g1150-check spares-check
 
 # short excerpts of a whole sign-off run for its run record, committed:
 # make excerpts EXCERPT_NAME=signoff-N

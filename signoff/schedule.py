@@ -87,6 +87,7 @@ class Run:
     def __init__(self, args):
         self.args = args
         self.lock = threading.Lock()
+        self.print_lock = threading.Lock()
         self.ended = {}          # step -> threading.Event
         self.running = {}        # step -> pid
         self.rows = []
@@ -113,17 +114,22 @@ class Run:
                 for step, pid in self.running.items():
                     self.peak[step] = max(self.peak.get(step, 0), tree_rss(pid, table))
 
+    def say(self, lines):
+        """Print lines of one lane together, so that two lanes never mix a line."""
+        with self.print_lock:
+            print("\n".join(lines), flush=True)
+
     def lane(self, name, cpus, steps):
         for step in steps:
             if step.startswith("@"):
-                print(f"schedule: lane {name} waits for {step[1:]}", flush=True)
+                self.say([f"schedule: lane {name} waits for {step[1:]}"])
                 self.ended[step[1:]].wait()
                 continue
             log = os.path.join(self.args.out, f"{step}.log")
             command = ["taskset", "-c", cpus, self.args.make, "--no-print-directory", "-j1", step,
                        f"CPUS={cpus}", f"THREADS={self.args.threads}"] + self.args.make_args
             start = time.time()
-            print(f"schedule: {time.strftime('%H:%M:%S')} lane {name} starts {step} on CPUs {cpus}", flush=True)
+            self.say([f"schedule: {time.strftime('%H:%M:%S')} lane {name} starts {step} on CPUs {cpus}"])
             with open(log, "w") as out:
                 out.write("$ " + " ".join(command) + "\n")
                 out.flush()
@@ -138,12 +144,11 @@ class Run:
                 self.rows.append({"step": step, "lane": name, "cpus": cpus,
                                   "start": time.strftime("%H:%M:%S", time.localtime(start)),
                                   "wall_s": round(end - start), "peak_gib": f"{peak / GIB:.1f}", "rc": rc})
-            print(f"schedule: {time.strftime('%H:%M:%S')} lane {name} ended {step}: exit {rc}, "
-                  f"{end - start:.0f} s, peak {peak / GIB:.1f} GiB", flush=True)
             with open(log) as f:
                 tail = f.readlines()[-self.args.tail:]
-            for line in tail:
-                print(f"  {step}| {line.rstrip()}", flush=True)
+            self.say([f"schedule: {time.strftime('%H:%M:%S')} lane {name} ended {step}: exit {rc}, "
+                      f"{end - start:.0f} s, peak {peak / GIB:.1f} GiB"] +
+                     [f"  {step}| {line.rstrip()}" for line in tail])
             self.ended[step].set()
 
     def main(self):
@@ -159,7 +164,7 @@ class Run:
         sampler.join()
         table = os.path.join(self.args.out, "schedule.csv")
         with open(table, "w", newline="") as f:
-            writer = csv.DictWriter(f, fieldnames=["step", "lane", "cpus", "start", "wall_s", "peak_gib", "rc"])
+            writer = csv.DictWriter(f, fieldnames=["step", "lane", "cpus", "start", "wall_s", "peak_gib", "rc"], lineterminator="\n")
             writer.writeheader()
             writer.writerows(self.rows)
         print(f"schedule: {len(self.rows)} steps, table in {table}")
