@@ -968,3 +968,11 @@ signoff-power: power power-handoff
 	$(call signoff_run,vsf_1150_power,$(P_OWN_CHECKS))
 
 .PHONY: $(addprefix power-,$(G_CHECKS)) power-check power-gates-x power-compare signoff-power
+
+# the README's picture of release 1.5, committed: its final layout without the
+# power grid and M5 to M7, drawn from the DEF that make power builds
+doc/layout_1.5.png: $(P_FLOW)/6_final.def flow/picture.tcl
+	PLATFORM_DIR=$(abspath $(P_DIR)/platform) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+	  PICTURE_HIDE="Nets/Power,Nets/Ground,Layers/M7,Layers/M6,Layers/M5" $(OPENROAD) -no_splash -gui flow/picture.tcl \
+	  > $(P_FLOW)/logs/readme_picture.log 2>&1 || (tail -5 $(P_FLOW)/logs/readme_picture.log; exit 1)
+	test -s $@
