@@ -156,7 +156,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - CI passes 30 minutes if ECO 2 runs after the base: 334 s are in hand, and the patched copy's function checks took 791 s on four CPUs for ECO 1 (run eco1-2).
      - serious
      - The patched copy's function checks need no layout and start with CI on the CPUs that release 1.0's build leaves idle. Only the metal stage, its checks and the netlist proof follow the base.
-     - ``.ci/run`` from a fresh clone, timed (README, Building)
+     - ``.ci/run`` from a fresh clone, timed (Releases, Building each release)
    * - DR-30
      - The dont_touch marks stop the edit and are lost afterwards: the tie nets are marked too, so the first disconnect stops, and a DEF carries no marks, so the database read back from the patched DEF has none and a later repair may remove spares.
      - minor
@@ -212,6 +212,21 @@ The plan was reviewed against the requirements before design work began. Each fi
      - minor
      - Both get CPU sets of their own, and CI must stay under 30 minutes.
      - ``.ci/run`` from a fresh clone, timed (CI times)
+   * - DR-41
+     - Release 1.5's worst setup path at SS (+17.5 ps) runs from ``s_pts_tkeep[17]`` into the accepted-points counter through five hold buffers of about 108 ps, and was not listed among 1.5's weaknesses.
+     - minor
+     - Listed with its cause: the buffers on the port's stem serve the input slice's register, whose clock arrives 48 ps after the reference at FF. Counting from the input slice's registered beat is left as the first RTL change of a later release of the grade; no RTL change in 1.5.
+     - run path-1 (the stem's loads timed at both corners); Releases, Known weaknesses
+   * - DR-42
+     - Six releases' parts of ``make signoff`` one after another no longer fit in a session, and three sign-offs at once exhaust the machine's memory (run signoff-10).
+     - serious
+     - ``make signoff`` runs the parts in two lanes, each on its own CPU set with eight threads, in the order of the ECOs' bases, records each step's wall time and peak memory, and lists every failure at the end. Key files are replaced by a rename, so two lanes that judge one key cannot race.
+     - the whole run from a fresh clone (run @RUN@); the scheduler seen to fail on a failing step
+   * - DR-43
+     - A run record quoted the equivalence tool by name with its verdict line.
+     - minor
+     - The records name the tool by its role ("the equivalence tool") and give its result in the project's words; tool names and messages stand in ``tools/`` alone.
+     - a search of the repository outside ``tools/`` for the four tools' names
 
 Second review
 -------------

@@ -42,7 +42,110 @@ Dufftown-VSF has six releases. Release 1.0 is the frozen design at 1.05 GHz. Rel
      - ``build/power/flow/6_final``
      - ``make power-check``, b9eeb5b0…1c65
 
-No release is signed off. Each whole sign-off ends in SIGNOFF OPEN with the router check's rules item as the only open item, a tool item (README, Open items and known weaknesses). A release run, ``signoff run CONFIGURATION --release``, allows no open item and therefore ends in SIGNOFF FAIL on that item alone. Each release leaves the earlier ones unchanged, and after release 1.4 ``make frozen-check``, ``make eco1-check``, ``make g1150-check`` and ``make spares-check`` still find the final DEFs of 1.0 to 1.3 byte for byte.
+No release is signed off. Each whole sign-off ends in SIGNOFF OPEN with the router check's rules item as the only open item, a tool item (README, Open item). A release run, ``signoff run CONFIGURATION --release``, allows no open item and therefore ends in SIGNOFF FAIL on that item alone. Each release leaves the earlier ones unchanged. The whole ``make signoff`` from a fresh clone of commit 21826c9 rebuilt the final DEFs of all six releases byte for byte, passed every own check of each, and ended each sign-off in SIGNOFF OPEN with the router tool item alone (run signoff-11).
+
+Building each release
+---------------------
+
+``build/`` holds every generated file and can be a link to a cache folder. Each release's part can be built and judged alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - layout
+     - final DEF against its hash
+     - views
+     - own checks and sign-off
+   * - 1.0
+     - ``make``
+     - ``make frozen-check``
+     - ``make handoff``
+     - ``make signoff-frozen``
+   * - 1.1
+     - ``make eco1``
+     - ``make eco1-check``
+     - ``make eco1-handoff``
+     - ``make signoff-eco1``
+   * - 1.2
+     - ``make g1150``
+     - ``make g1150-check``
+     - ``make g1150-handoff``
+     - ``make signoff-1150``
+   * - 1.3
+     - ``make spares``
+     - ``make spares-check``
+     - ``make spares-handoff``
+     - ``make signoff-spares``
+   * - 1.4
+     - ``make eco2``
+     - ``make eco2-check``
+     - ``make eco2-handoff``
+     - ``make signoff-eco2``
+   * - 1.5
+     - ``make power``
+     - ``make power-check``
+     - ``make power-handoff``
+     - ``make signoff-power``
+
+``make handoff-check`` and its counterparts check the views, and ``make model`` runs the reference model on its hand-worked cases. ``make port-paths`` and ``make ir-estimate`` report the named port paths and the estimated drop of a stage, ``make g1150-STEP``, ``make spares-STEP`` and ``make power-STEP`` run one step in the grade's, the base's or 1.5's copy (with ``P_STEP=N`` for the first N power measures alone), ``make eco2-paths`` compares the patch's endpoints with 1.3, and ``make eco2-pictures`` draws the change.
+
+``make test`` is the test command that CI runs. It first makes the patched copies of 1.4 and 1.5, then builds and checks release 1.0 while the bench, mutants and coverage of 1.4's and 1.5's copies and 1.5's comparison with 1.4 run on CPUs that the build leaves idle. ECO 1, the grade, the base of 1.3 with ECO 2's metal stage after it, and release 1.5 then run side by side, each on its own CPU set with eight threads, and every final DEF is checked against its release's hash. ``runs/ci.rst`` gives the CI times. The latest, at commit 95ad0b4, is 1,694 s beside a clean-clone sign-off.
+
+``make signoff`` runs every part: it makes the patched copies, then runs ``signoff/schedule.py`` with two lanes side by side, each on a CPU set of its own (CPUs 0 to 7 and 8 to 14 by default, ``SIGNOFF_LANE_A`` and ``SIGNOFF_LANE_B``) with eight threads, since one sign-off peaks at about 16 GiB and three at once ran out of the machine's 48 GiB (run signoff-10). Lane A builds release 1.0's layout, whose DEF gives every later layout its pins, and then runs the parts of 1.0, 1.1 (on 1.0's routed database) and 1.2. Lane B synthesizes 1.2 while 1.0's layout is built, waits for 1.0's DEF and runs 1.3, 1.4 (on 1.3's routed database) and 1.5. A part is ``make signoff-frozen``, ``signoff-eco1``, ``signoff-1150``, ``signoff-spares``, ``signoff-eco2`` or ``signoff-power``: the layout and views, the final DEF against its hash, every own check and the sign-off. Every part runs whatever the others did, and the scheduler prints each step's wall time and peak memory (the largest sum of the resident sets under the step's make, sampled every two seconds) and lists every failure at the end.
+
+The whole command ran once from a fresh clone of commit 21826c9, with an empty build folder and an empty ``HOME``, in 12,692 s (3 h 32 min), and ended with exit 0 (run signoff-11). Its schedule, with each step's wall time and peak memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane, CPUs
+     - step
+     - start (UTC)
+     - wall time
+     - peak memory
+   * - A, 0 to 7
+     - 1.0's layout (``final``)
+     - 16:46:34
+     - 110 s
+     - 2.6 GiB
+   * - A
+     - 1.0 (``signoff-frozen``)
+     - 16:48:25
+     - 3,273 s
+     - 30.2 GiB
+   * - A
+     - 1.1 (``signoff-eco1``)
+     - 17:42:57
+     - 3,878 s
+     - 30.2 GiB
+   * - A
+     - 1.2 (``signoff-1150``)
+     - 18:47:35
+     - 3,284 s
+     - 28.8 GiB
+   * - B, 8 to 14
+     - 1.2's synthesis (``g1150-synth``), then a wait for 1.0's DEF
+     - 16:46:34
+     - 16 s
+     - 0.8 GiB
+   * - B
+     - 1.3 (``signoff-spares``)
+     - 16:48:25
+     - 4,094 s
+     - 28.4 GiB
+   * - B
+     - 1.4 (``signoff-eco2``)
+     - 17:56:39
+     - 4,470 s
+     - 30.0 GiB
+   * - B
+     - 1.5 (``signoff-power``)
+     - 19:11:09
+     - 4,017 s
+     - 28.3 GiB
+
+Lane A ended after 10,545 s and lane B after 12,692 s. Each sign-off took 27 to 37 minutes of its part. The peak of a step counts shared pages once for each process, so the peaks of two steps do not add; the machine's least available memory over the run, 2.3 GiB of 47 GiB, is the measure that counts, and it leaves no room for a third lane or for other work beside the two (Known weaknesses).
 
 Release 1.0
 -----------
@@ -86,7 +189,7 @@ Release 1.1 is commit 9147f73, ECO 1 on the routed database of release 1.0. It c
 
 ``make eco1`` copies the sources to ``build/eco1/src``, applies ``eco/*.patch`` and synthesizes the copy with the frozen settings. The synthesized copy is compared register by register with the 1.0 netlist, and the smallest patch for the changed registers is written (``flow/eco_cones.py``) and proved equal to the resynthesized netlist. Only the changed nets are then placed and routed on the 1.0 database (``flow/eco1_patch.tcl``, ``flow/eco1_final.tcl``). ``make eco1-handoff`` writes the 1.1 views from ``build/eco1/flow/7_eco``.
 
-Its sign-off configuration, ``signoff/vsf_eco1.toml``, takes the limits of 1.0 and adds a ``[frozen]`` table and the ECO's goals. The figures of 1.1 are given in the README (Results), from runs eco1-3 and eco1-4, with the flow report of run eco1-1 on the same database. Every target is met and judged except the router check's rules item. Run eco1-3 built the ECO with ``make signoff-eco1`` from a clean clone and passed 28 checks and every own check, but ended in SIGNOFF FAIL because the configuration had no tool row yet. With the row added, the whole sign-off of the same build ended in SIGNOFF OPEN with 28 checks passed (run eco1-4). The release run ends in SIGNOFF FAIL on the router tool item alone, with 29 checks passed and the record matched in 34 of 34 figures (run release-2).
+Its sign-off configuration, ``signoff/vsf_eco1.toml``, takes the limits of 1.0 and adds a ``[frozen]`` table and the ECO's goals. The figures of 1.1 are given in the README (Results). The flow report of run eco1-1 on the same database gives the paths through the patch: setup +121.0 ps at SS and hold +54.2 ps at FF, with ECO 1's own figures of 20 cells added, none removed, resized or moved, and 61 nets rerouted (run eco1-4). Every target is met and judged except the router check's rules item. Run eco1-3 built the ECO with ``make signoff-eco1`` from a clean clone and passed 28 checks and every own check, but ended in SIGNOFF FAIL because the configuration had no tool row yet. With the row added, the whole sign-off of the same build ended in SIGNOFF OPEN with 28 checks passed (run eco1-4). The release run ends in SIGNOFF FAIL on the router tool item alone, with 29 checks passed and the record matched in 34 of 34 figures (run release-2).
 
 Since the release, the ECO's sign-off configuration takes the kit's cell GDS files as platform views, where it named the ECO's own GDS, and its bench has one case more. Its database is unchanged (``make eco1-check``).
 
@@ -306,7 +409,7 @@ Its sign-off configuration, ``signoff/vsf_1150_spares.toml``, has the grade's lo
      - not an ECO: ports, pins, pin order and outline of 1.0 kept, every cell placed anew
      - sign-off frozen, goals
 
-Run spares-3 passed 28 checks and every own check, and ended in SIGNOFF FAIL because the configuration had no tool row yet. The release run ends in SIGNOFF FAIL on the router tool item alone, with 29 checks passed and the record matched in 34 of 34 figures (run release-4). The base's part of ``make signoff``, ``make final signoff-spares``, then ran from a clean clone of the release commit in 4,543 s. It rebuilt the base's DEF byte for byte, passed every own check and ended with SIGNOFF OPEN and the router tool item alone (run signoff-7). The whole command, with four configurations, was not run for 1.3.
+Run spares-3 passed 28 checks and every own check, and ended in SIGNOFF FAIL because the configuration had no tool row yet. The release run ends in SIGNOFF FAIL on the router tool item alone, with 29 checks passed and the record matched in 34 of 34 figures (run release-4). The base's part of ``make signoff``, ``make final signoff-spares``, then ran from a clean clone of the release commit in 4,543 s. It rebuilt the base's DEF byte for byte, passed every own check and ended with SIGNOFF OPEN and the router tool item alone (run signoff-7). The whole command, with four configurations, was not run for 1.3; with six, in two lanes, it ran in run signoff-11.
 
 Release 1.4: ECO 2 in metal
 ---------------------------
@@ -329,7 +432,105 @@ The nets that ECO 2 added or changed, on the whole die with the cells, the suppl
 
 Its sign-off configuration, ``signoff/vsf_eco2.toml``, has the grade's locked limits and a ``[frozen]`` table that starts from 1.3's final DEF and holds the clock tree, the placement, the base layers and V4 to M7. ``make eco2-handoff`` writes its views from ``build/eco2/flow/7_eco`` to ``build/eco2/handoff``, with the list of spares marked used or free, the change list (``vsf_changes.txt``) and the list of changed masks (``vsf_masks.txt``).
 
-The figures of 1.4 are given in the README (Results), from runs eco2-2, eco2-7 and signoff-8 on the DEF of 1.4. Every grade target is met and judged at 0.868 ns except the router check's rules item. Run eco2-7 ran the sign-off on the development build in two parts, and every check passed but the router tool item. ECO 2's part of ``make signoff``, ``make final spares signoff-eco2``, then ran from a clean clone of the release commit in 5,203 s. It rebuilt the DEFs of 1.3 and 1.4 byte for byte, passed every own check of ECO 2 and ended with SIGNOFF OPEN, 27 checks passed and the router tool item alone (run signoff-8). The release run, with the record of run signoff-8, ends in SIGNOFF FAIL on the router tool item alone, with 29 checks passed and the record matched in 34 of 34 figures (run release-5). The records of these runs were committed after the release commit and change no input of the build. The whole ``make signoff``, with five configurations, was not run for 1.4. It would take about five hours.
+The figures of 1.4 come from runs eco2-2, eco2-7 and signoff-8 on the DEF of 1.4. Where a cell reads "as 1.3", the figure is that of release 1.3 above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.4, 0.868 ns, ECO 2 in metal on 1.3 (runs eco2-2, eco2-7, signoff-8)
+     - by
+   * - synthesized cells
+     - about 85,000
+     - 84,956 for the patched RTL (84,343 counted by sign-off); the layout keeps 1.3's cells, six spares of them used
+     - synthesis, sign-off size
+   * - core clock, setup with 5% OCV
+     - 1.05 GHz (1.1) and 0.868 ns (grade), 30 ps uncertainty
+     - met in ``func`` and ``shift`` at SS, TT and FF: +20.2, +89.3, +125.6 ps in ``func`` (lane 2's range check at SS), +638.1 ps in ``shift``; the patch's endpoints within 3.4 ps of 1.3 in the flow's timer, lane 0's ``out_valid`` +107.6 ps at SS
+     - sign-off slack; flow report
+   * - hold
+     - 8 ps uncertainty
+     - met in both modes at every corner, +9.9 ps worst (FF), +30.4 ps at SS; the patch's endpoints +38.9 ps or more at FF
+     - sign-off slack; flow report
+   * - port budgets
+     - 380, 380, 520 ps and 2.5 ns
+     - met; ``m_spl_tvalid`` +62.0 ps at SS; port register skew 22.0 ps on ``clk`` at SS
+     - sign-off slack, clocks
+   * - clock insertion delay and skew
+     - 380 ps, 60 ps
+     - as 1.3: ``clk`` 342.5 ps and 34.6 ps at SS, 215.9 ps and 27.5 ps at FF; ``pclk`` 99.5 ps and 4.6 ps at SS
+     - own check on the parasitics that sign-off extracts
+   * - SLVT share
+     - 28% of cells
+     - 6.5%, as 1.3 (no cell changes)
+     - own check
+   * - die area, utilization, aspect
+     - 34,450 um², 58%, 3:2
+     - as 1.3 (frozen: cells, places and outline)
+     - own check, sign-off goals
+   * - pin sides, macro orientation
+     - as planned
+     - every pin, cell and macro where 1.3 has it (sign-off frozen)
+     - own check, sign-off frozen
+   * - power straps on M6 and M7
+     - 30% of tracks each
+     - 29.8%, 28.1%, as 1.3 (M6 and M7 held)
+     - own check
+   * - shapes on M8, M9, V7, V8
+     - none
+     - none
+     - own check on the GDS
+   * - router violations
+     - none
+     - ``check_drc`` on the whole final database, 0 violations; five items pass, rules cannot run
+     - flow report, sign-off routing
+   * - DRC
+     - no class beyond a stock block's
+     - passed, 0 markers outside the stock rules
+     - sign-off drc
+   * - LVS, crossings, equivalence
+     -
+     - passed; the equivalence tool proves the ECO netlist equal to the patched RTL, sign-off's equiv proves 18,353 of 18,353 next states against the resynthesized patched RTL, and its rtl check leaves 423 registers to random runs
+     - sign-off lvs, crossings, equiv, rtl; ``make eco1-equiv``, ``make eco2-equiv``
+   * - static IR drop
+     - 3% per rail
+     - 2.33% on VDD (16.3 mV), 2.86% on VSS (20.0 mV)
+     - sign-off ir
+   * - power on the workload
+     -
+     - 123.4 mW at TT at 0.868 ns, as 1.3 within 0.01 mW
+     - sign-off power
+   * - throughput on the workload
+     - 3.0 points a cycle
+     - the same with the bench of ECO 2, whose workload has no point that its flags clip (run eco2-3)
+     - sign-off bench, goals
+   * - coverage, mutants, gate-level runs
+     - the kit's bars
+     - 926 of 926 lines, 335 of 335 branches; 28 of 30 and 18 of 20 mutants caught, the four survivors of 1.0 (run eco2-3); gate-level runs in run eco2-7
+     - sign-off coverage, mutants, gatesim
+   * - no port transfer in reset, any start
+     -
+     - the same on ECO 2's copy at 0.868 ns (run eco2-6), and the four-state run on the ECO netlist (run eco2-8)
+     - own checks ``eco1-sim-starts``, ``eco1-sim-x``, ``eco2-sim-starts``, ``eco2-sim-x``, ``eco2-gates-x``
+   * - scan shift through all nine chains
+     -
+     - passed on the ECO netlist; the chains traced on the ECO layout are those of 1.3 (run eco2-2)
+     - own checks ``eco1-scan-shift``, ``eco1-targets``, ``eco2-scan-shift``, ``eco2-targets``
+   * - hand-off views
+     -
+     - every view checked, with the list of spares marked used or free, the change list and the list of changed masks; each corner's Liberty read back within 2.34 ps of the block (run eco2-2)
+     - own checks ``eco1-handoff-check``, ``eco2-handoff-check``
+   * - spare cells
+     - the plan's kinds in clusters, inputs tied, outputs open, flip-flops chained on ``clk``, 20 um from every function cell
+     - the same 1,632 cells; six used (five ``AO21x1`` and a ``NOR2x1``), each at its place; every other spare tied and open; 1,632 of 1,632 dont_touch marks; the mask list M2, V1, V2, M3, V3, M4 (run eco2-2)
+     - own checks ``eco2-targets``, ``eco2-masks``, ``make targets-spares-bad``
+   * - ECO: the database it starts from kept
+     - ECO 1: at most 100 cells added, none moved, at most 1,000 nets rerouted
+     - on 1.3: 0 cells added, removed, resized or moved (at most 0), 27 nets rerouted (at most 200); ports, pins, pin order, outline, clock tree, placement, base layers and V4 to M7 unchanged
+     - sign-off frozen, goals
+
+Every grade target is met and judged at 0.868 ns except the router check's rules item. Run eco2-7 ran the sign-off on the development build in two parts, and every check passed but the router tool item. ECO 2's part of ``make signoff``, ``make final spares signoff-eco2``, then ran from a clean clone of the release commit in 5,203 s. It rebuilt the DEFs of 1.3 and 1.4 byte for byte, passed every own check of ECO 2 and ended with SIGNOFF OPEN, 27 checks passed and the router tool item alone (run signoff-8). The release run, with the record of run signoff-8, ends in SIGNOFF FAIL on the router tool item alone, with 29 checks passed and the record matched in 34 of 34 figures (run release-5). The records of these runs were committed after the release commit and change no input of the build. The whole ``make signoff``, with five configurations, was not run for 1.4; with six, in two lanes, it ran in run signoff-11.
 
 Release 1.5: power recovery
 ---------------------------
@@ -340,4 +541,58 @@ Before any measure was built, sign-off's per-instance power of 1.4 set each meas
 
 The first layouts overflowed over the east spill macro and, once routed, broke the clock targets, the port skew and one setup path on ``m_spl_tready``, all from the new gates in the west strip (runs power-2 and power-4). The spill channel's keep-out, the trunk's tap, the clock net repair, the bank row and the spare flip-flops' clock were changed in the flow (Floorplan, Release 1.5). The own checks then passed, with the starting utilization of 57.42% waived because the outline is 1.0's (run power-5), and the comparison of the spill units and banks with 1.4's passed and rejected each bad copy (runs power-5 and CI).
 
-The whole sign-off from a clean clone of the release commit ended in SIGNOFF OPEN with the router tool item alone, 27 checks passed and every own check passed, in 5,113 s (run signoff-9). The release run ended in SIGNOFF FAIL on that item alone, with 29 checks passed, the lock matched and the record matched 34 of 34 (run release-6). The figures of 1.5 are given in the README (Results).
+The whole sign-off from a clean clone of the release commit ended in SIGNOFF OPEN with the router tool item alone, 27 checks passed and every own check passed, in 5,113 s (run signoff-9). The release run ended in SIGNOFF FAIL on that item alone, with 29 checks passed, the lock matched and the record matched 34 of 34 (run release-6). 1.0's part of ``make signoff`` from the release commit, run beside it, lost its sign-off to the memory of three sign-offs at once (run signoff-10), so ``make signoff`` was given two lanes, and the whole command then ran from a fresh clone with every part of 1.0 to 1.5 (run signoff-11). The figures of 1.5 are given in the README (Results).
+
+Known weaknesses
+----------------
+
+Each release's known weaknesses, with the runs that found them. The README lists those of the current parts, releases 1.1 and 1.5, a line each.
+
+The whole sign-off:
+
+* Two lanes of ``make signoff`` left 2.3 GiB of the machine's 47 GiB available at their worst moment (run signoff-11), so a third lane, or other work beside the two, risks the memory. Holding the two sign-off steps apart would give margin at the cost of time.
+
+Known weaknesses of every release:
+
+* Four mutants survive, on 1.0 and on the patched copies alike (runs mutants-1, eco1-2 and eco2-3): ``key_valid[1]`` stuck at 0 against window entry 11, count bit 1 of window entry 6 in output slot 2 stuck at 0, the spill skid's shift by one held on for lane 2, and bit 1 of the age tick count cleared while the epoch is paused. The first three look unreachable, but the equivalence tool left each undecided. The fourth changes the epoch only under patterns of bank holds that no port stimulus tried has produced.
+* Timing through the macros, the power and the drop rest on the macros' typical-only view and on the 1.5 mW a macro that the specification adds, so they are estimates.
+* On the scan-ordered workload 98% of the voxels leave on the spill stream, so the second pass sorts nearly the whole frame (Integration notes, Known limits).
+* The zero-flag cases under back-pressure, scan and aging are judged by the reference model and the counters only. A zero-flag frame offered while the window still holds entries of the frame before rides on the window run of ECO 1 and of the grade, and passes, but the four-state run does not cover it (Verification, ECO 1).
+* The drop estimate of ``make ir-estimate`` at placement, with every cell at one activity, reads about 5% on VSS where sign-off reads 3%. It ranks layouts but does not predict sign-off.
+
+Releases 1.0 and 1.1:
+
+* Clock insertion delay has 12.8 ps to spare at SS (run clock-1, and the same on the ECO).
+
+Speed grade 1150, releases 1.2 to 1.4:
+
+* The lanes' range check is still a ripple of full adders, which synthesis keeps because its estimate leaves it time. It meets timing at +32.0 ps at SS in 1.2 (run 1150-6). It was not rebuilt at synthesis as planned. A derate at synthesis overflowed global routing (run 1150-2), and a bound on the check at synthesis alone turned its FAx1 carries into a ripple of MAJx2 cells, gained 1.3 ps at global route and raised the SLVT share in the northeast from 2.2% to 9.5% (run 1150-7), so neither is used.
+* The hold delay of ``m_spl_tready`` is shared with the spill macros' ``ren_in`` branch (run 1150-4), and that path binds 1.2 at +26.9 ps. In release 1.3 the split of ``m_spl_tready`` takes the spill output gate's enable to +40.4 ps in the flow's report, but the port's ``ren_in`` branch keeps its hold delay, and its paths into the spill read gates are now the port's worst, at +23.1 ps at SS (run spares-2).
+
+The spare cells, releases 1.3 and 1.4:
+
+* The base has 102 clusters (1,632 cells, 0.54% of the core) where the plan had about 78 (1,200 cells, 0.4%), because the distance limit is met to each kind and a lattice of 17 or 18 um left cells 21.7 and 25.1 um from a cluster (run spares-1).
+* Setup slack at SS is +21.2 ps against +26.9 ps for 1.2, on the lanes' range check, which is still the ripple above (runs spares-2, spares-3).
+* A spare flip-flop hung on a distant leaf has the slowest clock edge, 52.2 ps of the 60 ps limit at TT (``spare_93_sdfh0``), and the skew of ``clk`` rose from 18.2 to 34.6 ps at SS (runs spares-2, spares-3).
+* The chains carry 8 to 20 spare flip-flops each, not about eight.
+* ECO 1's lane patch is mapped onto one cluster on paper only (Floorplan, Spare cells). It has not been laid out or timed on the base.
+* The spare check finds spares by their instance names (``spare_N_*``).
+
+Release 1.4:
+
+* Lane 0's zero-flag net ran from its detect to the clip OR on M5 alone. With M5 and V4 held, its M5 run stays as a stub of about 16 um beside its new branch, and the router's wiring check counts 5 dead ends on it (run eco2-1).
+* ``spare_59_ao210`` was left out because the router could reach its ``A2`` and ``B`` pins on one M2 track only, under its cluster's tie wire.
+* Setup at SS moved from +21.2 to +20.2 ps on lane 2's range check, beside that lane's new branches, which the patch does not touch.
+* The bench cannot see a revision term that is not qualified by the read's load enable, since ``apb_prdata`` has no defined value between accesses. The netlist proof catches it (runs eco2-2 and eco2-5).
+* Only the reset run runs in four states, so no noise or revision case does, on the RTL or on the ECO netlist (runs eco2-6 and eco2-8). The bench of ECO 2 takes about 30 minutes to build for the start-state runs.
+* Sign-off's DRC deck samples 74 of the die's 368 windows, and no sampled window held a place that ECO 2 changed, in run eco2-7 or in run signoff-8. There the router's ``check_drc`` on the whole layout stands in (0 violations).
+
+Release 1.5:
+
+* The worst setup path at SS, +17.5 ps (run signoff-9), runs from the input port ``s_pts_tkeep[17]`` into the accepted-points counter's increment (``u_config_cdc.increment[14]``) through two ``AND5x1`` gates and a full adder, behind five hold buffers on the port's stem (108 ps at SS, 57 ps at FF). The stem also feeds the input slice's register ``m_data[273]``, whose clock arrives 48 ps after the clock's mean arrival at FF, where the port's minimum input delay of 0 ps is set; that register's hold slack is +27.8 ps with the buffers and would be about -29 ps without them, while the counter's own hold slack is +87.5 ps (run path-1). Counting from the input slice's registered beat instead of the port takes the counter off the port's stem, and is the first RTL change for a later release of the grade.
+* The starting utilization is 57.42%, outside the floorplan's 58 +/- 0.5%, because 1.5 keeps 1.0's outline, which was sized for 1.0's netlist, and its clock gates replace about 3,700 enable cells. The floorplan and spare checks of 1.5 print the figure as waived with that reason (run power-5).
+* The comparison with 1.4 drives one bank (bank 5) with ``test_en`` at 0, compares the eviction data only while a bank asserts ``ev_valid``, runs in two states, and rests on the top's timing of ``end_frame``, frame gaps and reset lengths (Verification, Release 1.5). Its side bench runs only the reset configuration, without APB traffic.
+* The assertion that the spill unit's registered read condition matches the FIFO and stage state runs only in the four-state simulator, since Verilator builds of the bench do not enable assertions.
+* A bank's code macro is not written by the reset walk, so its words stay undefined until their first install. They are read only behind the valid bit, and the four-state and start-state runs pass.
+* Setup at SS moved from +20.2 to +17.5 ps and hold at FF from +9.9 to +8.4 ps (run signoff-9), on an input path into the counter increment and on a scan path between eviction slots.
+* The power figures of the measures come from layouts of their own, which differ by placement; the clock tree's buffers alone moved by up to 0.7 mW between them (run power-3).

@@ -70,3 +70,4 @@ signoff-9,6_final,release 1.5,17.5,0.0,8.4,0,0,20418,make final power signoff-po
 signoff-10,6_final,release 1.0 from the commit of release 1.5,,,,,,,make final signoff-frozen from a clean clone of 2960a6f: every own check passed and the DEF is 1.0's; sign-off killed when three sign-offs held the memory; a second start stopped by hand to keep the release run; no verdict
 release-6,6_final,release 1.5,17.5,0.0,8.4,0,0,20418,release run of 2960a6f with the record of signoff-9: SIGNOFF FAIL on the router rules tool item alone; 29 passed; lock 3 of 3; record 34 of 34
 path-1,6_final,release 1.5,17.3,,,,,,paths through the stem of s_pts_tkeep[17] in the flow timer: five hold buffers (108.4 ps SS and 56.5 ps FF) serve the input slice register m_data[273] (hold +27.8 ps at FF); the counter increment[14] has hold +87.5 ps at FF and setup +17.3 ps at SS
+signoff-11,all,releases 1.0 to 1.5 from a fresh clone of 21826c9,17.5,0.0,7.7,0,0,,make signoff THREADS=8 SIGNOFF_FLAGS=--record in two lanes in 12692 s: six DEFs byte for byte; every own check passed; six sign-offs SIGNOFF OPEN with the router tool item alone; record unchanged; least memory available 2.3 GiB
