@@ -221,7 +221,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Six releases' parts of ``make signoff`` one after another no longer fit in a session, and three sign-offs at once exhaust the machine's memory (run signoff-10).
      - serious
      - ``make signoff`` runs the parts in two lanes, each on its own CPU set with eight threads, in the order of the ECOs' bases, records each step's wall time and peak memory, and lists every failure at the end. Key files are replaced by a rename, so two lanes that judge one key cannot race.
-     - the whole run from a fresh clone (run @RUN@); the scheduler seen to fail on a failing step
+     - the whole run from a fresh clone (run signoff-11); ``make schedule-bad`` in CI, seen to fail on a scheduler that ignores failures
    * - DR-43
      - A run record quoted the equivalence tool by name with its verdict line.
      - minor
