@@ -34,3 +34,7 @@ CI runs ``.ci/run``, which runs ``make test`` in a fresh clone with an empty ``H
      - 1,694
      - beside the clean-clone run signoff-9 on CPUs 0 to 7 and sign-off's power runs of run power-3 on CPUs 8 to 14; six final DEFs checked, and the comparison of run power-5 passed 10 of 10 with each bad copy rejected
      -
+   * - 220c47e, the two-lane ``make signoff`` with the scheduler's own test
+     - 1,293
+     - otherwise idle machine, after run signoff-11; six final DEFs checked and ``make schedule-bad`` passed
+     -
