@@ -33,7 +33,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - ``e`` counts only inserted keys, and an empty window ends the frame with a beat whose ``tkeep`` is zero.
      - ``test=window``
    * - DR-05
-     - A rotating sweep spills about three quarters of its voxels, and the spill FIFO takes two a cycle, so one point a voxel misses 3.0 points a cycle. The flush took 256 to 520 cycles, not 200.
+     - A rotating sweep spills about three quarters of its voxels, and the spill FIFO takes two a cycle, so one point a voxel misses 3.0 points a cycle. The frame end took about 150 to 520 cycles, not 200.
      - serious
      - Spill skid with a registered ready, workload with at least two points a voxel and frames of 16,384 points or more, spill share reported.
      - ``test=workload``

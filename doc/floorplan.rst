@@ -168,7 +168,7 @@ Power grid
 
 The macros draw most of the supply current, at the north and south edges, and the chip feeds each rail only at one point every 40 um, so M6 and M7 carry as much metal as the 30% limit on their tracks allows. The share of tracks counts every track whose wire would come within the layer's spacing of a strap, as ``tests/targets/strap_tracks.py`` measures it on the routed design (run flow-5). No strap is wider than 0.64 um, the most that the deck allows on M6 and M7. The grid runs over the macros, which are obstructed up to M4, and each macro also gets four pairs of M5 straps of its own, which join its M4 supply stripes through M4-M5 vias and keep 0.8 um clear of its pin edge in either orientation. The M6-M7 vias are placed at a cut pitch of 0.080 um, because the stock arrays break the V6 cut spacing.
 
-The grid is fed at points on M7, each rail at a 40 um pitch in both directions, with the VDD and VSS points of a row 20 um apart. The M7 pitch of 40/7 um is chosen so that a strap of the right net lies under every point: 20 um is three and a half pitches, and the VSS straps sit half a pitch from the VDD straps. The pitch is rounded to the 1 nm grid, so the straps drift by up to about 10 nm over the die, and each source is written at the centre of the strap beneath its point. The points start 10 um (VDD) and 30 um (VSS) from the core's west edge and 20 um from its south edge. ``flow/pdn.tcl`` writes them to ``build/flow/reports/power_sources.toml`` in the form that the sign-off configuration takes, and stops if a point has no strap of its net beneath it. VDD has 24 points in four rows of six, and VSS 20 in four rows of five. Both nets pass ``check_power_grid``. The static drop is judged by sign-off, with every macro taken at its view's power at the workload's activity plus 1.5 mW.
+The grid is fed at points on M7, each rail at a 40 um pitch in both directions, with the VDD and VSS points of a row 20 um apart. The M7 pitch of 40/7 um is chosen so that a strap of the right net lies under every point: 20 um is three and a half pitches, and the VSS straps sit half a pitch from the VDD straps. The pitch is rounded to the 1 nm grid, so the straps drift by up to about 10 nm over the die, and each source is written at the centre of the strap beneath its point. The points start 15.714 um (VDD) and 35.714 um (VSS) from the core's west edge and 20 um from its south edge. That is one M7 pitch further east than 10 and 30 um, which brings the last VSS point from 33 um to 28 um of the east edge, where the corner with the spill tile and the spill port's buffers had dropped 3.25% on VSS (run signoff-2). ``flow/pdn.tcl`` writes them to ``build/flow/reports/power_sources.toml`` in the form that the sign-off configuration takes, and stops if a point has no strap of its net beneath it. VDD has 24 points in four rows of six, and VSS 20 in four rows of five. Both nets pass ``check_power_grid``. The static drop is judged by sign-off, with every macro taken at its view's power at the workload's activity plus 1.5 mW.
 
 Clock tree
 ----------

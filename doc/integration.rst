@@ -72,7 +72,7 @@ Its views come from ``build/eco2/flow/7_eco`` by ``make eco2-handoff`` into ``bu
 Release 1.5 is speed grade 1150 with the function of 1.4, laid out anew with less power (Design plan, Power). It has the clocks, ports, pins, pin order, outline and feed points of 1.0 (sign-off's frozen check, run signoff-9), so it takes the place of 1.4 on the chip. What the chip sees differently:
 
 * The function is 1.4's, and ``REVISION`` reads 1 as on 1.4, since it counts functions, not layouts (Interface specification, Registers).
-* The spill stream's cycles: a word goes out of a two-word bypass stage one or two cycles earlier than it came out of the FIFO in 1.4, and a frame's last word carries ``m_spl_tlast`` whenever it is still in the block as the frame ends. The empty beat with ``tlast`` comes only when every spilled word had been taken for output as the drain began. Each frame still sends exactly one ``tlast`` beat, and the order of spilled voxels is the order of spilling, as the Interface specification gives them.
+* The spill stream's cycles: a word goes out of a two-word bypass stage one or two cycles earlier than it came out of the FIFO in 1.4, and a frame's last word carries ``m_spl_tlast`` whenever it is still in the FIFO, the bypass stage or the skid as the frame ends. The empty beat with ``tlast`` comes only when every spilled word had been loaded into the ``m_spl_*`` output register as the drain began. Each frame still sends exactly one ``tlast`` beat, and the order of spilled voxels is the order of spilling, as the Interface specification gives them.
 * The timing: setup +17.5 ps at SS and hold +8.4 ps at FF in ``func``; ``clk`` insertion 344.2 ps and skew 32.5 ps at SS, 228.6 ps and 30.7 ps at FF; ``m_spl_tvalid`` +76.6 ps at SS (runs power-5 and signoff-9). A top timed with 1.4 is timed again with the 1.5 views.
 * The power and drop: 102.4 mW at TT on the workload, against 123.4 mW for 1.4, and a drop from the feed points of 1.79% on VDD and 2.50% on VSS (run signoff-9), so the chip's grid has more of the 3% left than with 1.4.
 * The spares: 102 clusters of the same kinds as in 1.3, all free, in the list of spares among the views. A later metal fix on 1.5 takes ``REVISION`` 2.

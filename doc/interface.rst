@@ -215,10 +215,10 @@ Aging is enabled by ``AGE.ENABLE``. The epoch is an 8-bit count that advances ev
 Sorted output and spill
 -----------------------
 
-Voxels are evicted up to four per cycle. A sorted window of ``WINDOW_DEPTH`` entries holds them. Each voxel is compared with ``last_emitted``, the code of the last voxel sent on ``m_vox_*`` in the frame, which is 0 at the start of each frame. A voxel whose code is below ``last_emitted`` is spilled to ``m_spl_*``. The others enter the window, and the window sends its smallest voxels when it holds more than ``EMIT_LEVEL`` entries, at most four a beat. The following hold for every frame:
+Voxels are evicted up to four per cycle. A sorted window of ``WINDOW_DEPTH`` entries holds them. Each voxel is compared with ``last_emitted``, the code of the last voxel that the window has moved to its output in the frame, up to three beats ahead of ``m_vox_*``. ``last_emitted`` is 0 at the start of each frame. A voxel whose code is below ``last_emitted`` is spilled to ``m_spl_*``. The others enter the window, and the window sends its smallest voxels when it holds more than ``EMIT_LEVEL`` entries, at most four a beat. The following hold for every frame:
 
 * The codes on ``m_vox_*`` never fall. Equal codes can follow one another, in any order of their other fields.
-* Every spilled voxel's code is below a code already sent on ``m_vox_*`` in the same frame.
+* Every spilled voxel's code is below a code sent on ``m_vox_*`` in the same frame.
 * The voxels of both streams together equal the frame's evictions as a multiset.
 * The order of voxels on ``m_spl_*`` is the order of spilling and is not sorted.
 
@@ -227,14 +227,16 @@ The window depth sets how much disorder is tolerated before voxels spill. It doe
 Frame end
 ---------
 
-After a beat with ``s_pts_tlast`` is accepted, ``s_pts_tready`` stays low. Every bank then evicts all its valid accumulators (the flush), the pipelines empty and the window sends all its entries regardless of ``EMIT_LEVEL``. The last ``m_vox_*`` beat of the frame carries ``m_vox_tlast``. If the window is empty when the drain starts, the frame ends with one ``m_vox_*`` beat whose ``tkeep`` is zero and ``tlast`` is one. ``m_spl_*`` ends the frame the same way: its last beat carries ``m_spl_tlast``, or a beat with ``tkeep`` zero and ``tlast`` one is sent when the frame spilled nothing or when every spilled word had already been taken for output as the drain began. ``s_pts_tready`` rises again only after both streams have sent their ``tlast`` beat, and ``last_emitted`` is then 0. The flush takes 256 cycles or more.
+After a beat with ``s_pts_tlast`` is accepted, ``s_pts_tready`` stays low. Every bank then evicts all its valid accumulators (the flush), the pipelines empty and the window sends all its entries regardless of ``EMIT_LEVEL``. The last ``m_vox_*`` beat of the frame carries ``m_vox_tlast``. If the window is empty when the drain starts, the frame ends with one ``m_vox_*`` beat whose ``tkeep`` is zero and ``tlast`` is one. ``m_spl_*`` ends the frame the same way: its last beat carries ``m_spl_tlast``, or a beat with ``tkeep`` zero and ``tlast`` one is sent when the frame spilled nothing or when every spilled word had already been loaded into the ``m_spl_*`` output register as the drain began. ``s_pts_tready`` rises again only after both streams have sent their ``tlast`` beat, and ``last_emitted`` is then 0.
 
 Every frame therefore produces exactly one ``tlast`` beat on each output stream, including a frame that holds only an empty beat with ``s_pts_tlast``.
+
+From the accepted ``s_pts_tlast`` beat to ``m_vox_tlast`` the frame end takes about 150 cycles with few valid accumulators, and up to about 520 when all 1,024 are flushed and most of them spill (both outputs ready).
 
 Throughput
 ----------
 
-The block accepts a beat in every cycle while no back-pressure reaches the input. On scan-ordered input it sustains at least three points per cycle, measured as the points accepted divided by the cycles from the first accepted beat of the workload to the last, with both outputs always ready. The spill stream takes at most two voxels a cycle, so a frame that spills a share ``f`` of its voxels with ``p`` points a voxel is limited to ``2p/f`` points a cycle.
+The block accepts a beat in every cycle while no back-pressure reaches the input. Each bank takes one update a cycle, and at most four in any five cycles while each of its updates evicts, so points of one beat that share a bank, or a bank that evicts on every update, hold the input back. On scan-ordered input it sustains at least three points per cycle, measured as the points accepted divided by the cycles from the first accepted beat of the workload to the last, with both outputs always ready. The spill stream takes at most two voxels a cycle, so a frame that spills a share ``f`` of its voxels with ``p`` points a voxel is limited to ``2p/f`` points a cycle.
 
 The testbench workload is a synthetic rotating scan: 32 beams with elevations spread evenly from -15 to +15 degrees, an azimuth step of 0.2 degrees (1,800 columns a turn), a range of 25 - 15 cos(2 azimuth) m, coordinates in units of 1 cm, points ordered by azimuth and then by beam, four to a beat, intensity (37 beam + 11 column) mod 256 and flags ``1 << (beam mod 8)``. The configuration has the origin at (-4096, -4096, -2048), a scale of 0x000A on every axis (about 25.6 cm voxels, 2.12 points a voxel) and every other register at its reset value. The run sends two frames of 512 columns (16,384 points each). Both output streams are always ready.
 

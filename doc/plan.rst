@@ -81,7 +81,7 @@ Each bank holds 128 accumulators, direct mapped by the set, in a pair of 128 x 6
 
 A bank issues one operation a cycle: an update from its queue, or a scrub or flush operation in a free slot. Its stages are issue (both macros read at the set), read (macro data and forwarding), update (tag compare, merge, eviction decision) and write (both macros written, eviction queued; from release 1.5 the code's macro only on an install, as Power gives). The read stage forwards from three sources, newest first: the update stage, the write stage, and a register that holds the last completed write for one more cycle. The third source is needed because an operation issued three cycles after a write to its set is read on the same edge as that write, and the macro's read-during-write value is undefined. The result equals serial execution in arrival order.
 
-The eviction queue has four entries and works by credit. Each issued operation takes a credit, which returns at the write stage if the operation evicts nothing, or when the collector takes its eviction. A bank therefore issues every cycle while few operations evict, and an eviction never waits inside the pipeline.
+The eviction queue has four entries and works by credit. Each issued operation takes a credit, which returns at the write stage if the operation evicts nothing, or when the collector takes its eviction. A bank therefore issues every cycle while few operations evict, and an eviction never waits inside the pipeline. A credit that carries an eviction comes back five cycles after its issue at the earliest, so a bank whose every operation evicts issues at most four in five cycles.
 
 The age epoch advances every ``AGE.TICK`` cycles and pauses while any bank is held by a full eviction queue, so a stamp difference can't wrap past ``AGE.LIMIT`` under back-pressure. The scrubber takes free slots and is granted one slot in every 16 cycles at least, so it visits each of the 128 sets within 2,048 cycles (32 epochs at the smallest tick of 64).
 
@@ -95,7 +95,7 @@ The spill unit takes up to four voxels a cycle into a four-voxel skid buffer and
 Frame end
 ---------
 
-After a beat with ``s_pts_tlast`` the input stays closed while the front end empties. The frame control then starts the flush, in which every bank walks its 128 sets and evicts each valid entry. When every bank is idle and the collector, averaging and sorter are empty, the window drains and the spill unit closes its frame. The input opens again once both ``tlast`` beats have left, so the spill FIFO is empty at every frame start and needs no frame marks. The flush takes at least 256 cycles (1,024 entries at four a cycle), and about 520 when most flushed voxels spill. The workload's frames therefore hold 16,384 points or more, as a real scan does (about 100,000).
+After a beat with ``s_pts_tlast`` the input stays closed while the front end empties. The frame control then starts the flush, in which every bank walks its 128 sets and evicts each valid entry. When every bank is idle and the collector, averaging and sorter are empty, the window drains and the spill unit closes its frame. The input opens again once both ``tlast`` beats have left, so the spill FIFO is empty at every frame start and needs no frame marks. The banks walk their sets side by side, one set a cycle, so the walk takes about 128 cycles however few entries are valid. From the accepted ``s_pts_tlast`` beat to ``m_vox_tlast`` the frame end takes about 150 cycles with few valid accumulators. Only many evictions make it longer, since the collector takes four a cycle and the spill stream two. With all 1,024 accumulators flushed and most of them spilling it takes about 520 cycles (both outputs ready). The workload's frames therefore hold 16,384 points or more, as a real scan does (about 100,000).
 
 Memories
 --------
