@@ -130,9 +130,9 @@ Resets
    * - ``rst_n`` rises
      - every bank clears the split marks of its 128 sets (about 130 cycles) and the core fetches the applied configuration by the configuration handshake, and ``s_pts_tready`` stays low until both are done
    * - ``presetn`` falls
-     - an APB access that completes on the first two or three ``pclk`` edges completes normally, after which ``apb_pready`` is low and an access in flight is lost
+     - an APB access that completes on the first two or three ``pclk`` edges completes normally, after which ``apb_pready`` is low and an access in flight is lost, and if the master still holds it when the reset ends, it is taken as an access that starts in the reset
    * - ``presetn`` rises
-     - the shadows and the applied set return to their reset values, and an access that started during the reset completes on the sixth or seventh ``pclk`` edge after the pin rises
+     - the shadows and the applied set return to their reset values, and an access that started during the reset completes on the sixth or seventh ``pclk`` edge after the pin rises, or, for a read of ``COUNT_POINTS``, once its snapshot handshake ends
 
 A reset of one domain leaves the other running. In shift mode both resets must be held high.
 

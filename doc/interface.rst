@@ -182,7 +182,7 @@ A voxel is 64 bits.
      - [63:58]
      - number of points, saturated at 63
 
-Voxels are packed from the low end of a beat: an ``m_vox_*`` beat with ``n`` voxels has ``m_vox_tkeep`` equal to ``2**(8*n) - 1`` and voxels ``0`` to ``n - 1`` in ascending code order. An ``m_spl_*`` beat carries one or two voxels the same way. Bits of ``tdata`` outside the kept groups are undefined.
+Voxels are packed from the low end of a beat: an ``m_vox_*`` beat with ``n`` voxels has ``m_vox_tkeep`` equal to ``2**(8*n) - 1`` and voxels ``0`` to ``n - 1`` in ascending code order. ``n`` is 1 to 4, except on the empty ``tlast`` beat of a frame end (section Frame end). An ``m_spl_*`` beat carries one or two voxels the same way. Bits of ``tdata`` outside the kept groups are undefined.
 
 Voxelization
 ------------
@@ -208,7 +208,7 @@ Each bank applies its updates in the order in which they arrived, beat by beat a
 
 An installed or merged accumulator takes the current epoch as its stamp. Every eviction becomes a voxel with ``mean = floor((2 * sum + count) / (2 * count))``, the count saturated at 63 and the flags as stored, except for the ``MIN_COUNT`` drop below.
 
-Each set also has a split mark, which is clear at the start of every frame. An eviction by collision, by the count limit or by age sets the mark of its set, because the evicted voxel may receive more points later in the frame. The flush at the frame end evicts an accumulator from a set without the mark only when no other record of that voxel has left the block in the frame, so only such an accumulator is a whole voxel. A whole voxel whose count is below ``MIN_COUNT`` is dropped and counted in ``COUNT_DROPPED``. A record from a set with the mark is never dropped, whatever its count, so the points of a split voxel are never lost and the second pass can merge its records and apply the threshold to the sum.
+Each set also has a split mark, which is clear at the start of every frame. An eviction by collision, by the count limit or by age sets the mark of its set, because the evicted voxel may receive more points later in the frame. An accumulator that the flush evicts from a set without the mark is a whole voxel, since no other record of it has left the block in the frame. A whole voxel whose number of points (the 10-bit count, not the saturated field) is below ``MIN_COUNT`` is dropped and counted in ``COUNT_DROPPED``. A record from a set with the mark is never dropped, whatever its count, so the points of a split voxel are never lost and the second pass can merge its records and apply the threshold to the sum.
 
 Aging is enabled by ``AGE.ENABLE``. The epoch is an 8-bit count that advances every ``AGE.TICK`` cycles of ``clk`` and pauses while any bank is held by a full eviction queue. A scrubber visits every set of every bank at least once in 2,048 cycles and evicts an accumulator when ``(epoch - stamp) mod 256 >= AGE.LIMIT``. With aging disabled the voxels of a frame depend only on the points and the configuration, and this is the case that the reference model computes exactly. With aging enabled, the union of the two output streams still holds every point exactly once, apart from whole voxels dropped by ``MIN_COUNT``, but a voxel can be split into several evictions.
 
@@ -220,7 +220,9 @@ Voxels are evicted up to four per cycle. A sorted window of ``WINDOW_DEPTH`` ent
 * The codes on ``m_vox_*`` never fall. Equal codes can follow one another, in any order of their other fields.
 * Every spilled voxel's code is below a code sent on ``m_vox_*`` in the same frame.
 * The voxels of both streams together equal the frame's evictions as a multiset.
-* The order of voxels on ``m_spl_*`` is the order of spilling and is not sorted.
+* The order of voxels on ``m_spl_*`` is the order of spilling and is not sorted. Voxels spilled in one cycle are in ascending code order.
+
+Only the last word of a frame can carry a single voxel, so a spilled voxel can wait in the block until the frame ends.
 
 The window depth sets how much disorder is tolerated before voxels spill. It does not limit throughput.
 
@@ -243,7 +245,7 @@ The testbench workload is a synthetic rotating scan: 32 beams with elevations sp
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Configuration registers are shadows: a write changes only the shadow, and writing 1 to ``CONTROL.APPLY`` copies every shadow into the applied set. The applied set then moves into the core by a handshake. The core puts a new set in use at the next frame boundary (after both ``tlast`` beats of the current frame), or at once when it is between frames, in which case ``s_pts_tready`` is low for a few cycles. A read of a configuration register returns its shadow. Bits not listed read as 0 and are ignored on write.
+Registers are 32 bits wide at word addresses. Configuration registers are shadows: a write changes only the shadow, and writing 1 to ``CONTROL.APPLY`` copies every shadow into the applied set. The applied set then moves into the core by a handshake. The core puts a new set in use at the next frame boundary (after both ``tlast`` beats of the current frame), or at once when it is between frames, in which case ``s_pts_tready`` is low for one cycle. A read of a configuration register returns its shadow. Bits not listed read as 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +349,7 @@ Registers are 32 bits wide at word addresses. Configuration registers are shadow
    * - 0x040
      - ``COUNT_POINTS``
      - read
-     - points accepted
+     - present points accepted
      - 0
      -
    * - 0x044
@@ -383,7 +385,7 @@ Registers are 32 bits wide at word addresses. Configuration registers are shadow
 
 ``REVISION`` is the function revision, by which software tells the functions apart. It reads 0 on releases 1.0 to 1.3 and 1 on releases 1.4 and 1.5, whose functions are the same at the ports and registers. A later metal fix on either base takes the next value. It behaves as the rest of ``ID`` in reset, during reset and on errors.
 
-The six counters are 32 bits, wrap, and are cleared by a core reset. They are kept in the core and read through a snapshot. A read of ``COUNT_POINTS`` takes a new snapshot of all six counters by a handshake with the core, with ``apb_pready`` low until the snapshot has arrived, and returns its first value. The other five counter registers return the values of the last snapshot, so software reads ``COUNT_POINTS`` first.
+The six counters are 32 bits, wrap, and are cleared by a core reset. They are kept in the core and read through a snapshot. A read of ``COUNT_POINTS`` takes a new snapshot of all six counters by a handshake with the core, with ``apb_pready`` low until the snapshot has arrived, and returns its first value. The other five counter registers return the values of the last snapshot, so software reads ``COUNT_POINTS`` first. ``COUNT_POINTS``, ``COUNT_EMITTED``, ``COUNT_SPILLED`` and ``COUNT_FRAMES`` count at their ports, while ``COUNT_CLIPPED`` counts a point as it leaves the voxelizer lanes and ``COUNT_DROPPED`` a voxel as its bank drops it, so these two can trail the accepted beats while the outputs are held.
 
 APB rules
 ---------
@@ -395,7 +397,7 @@ Every access takes at least two ``pclk`` cycles (setup and access phases). These
 * a write of a value outside the legal range of its register (for example ``EMIT_LEVEL`` outside 4 to ``WINDOW_DEPTH - 4``, ``AGE.TICK`` below 64, ``AGE.LIMIT`` outside 1 to 200),
 * a read of ``COUNT_POINTS`` while the core is in reset (it completes at once).
 
-A write of ``CONTROL.APPLY`` while a handshake is in flight waits with ``apb_pready`` low until that handshake ends, and then takes the new shadows. ``STATUS.APPLY_BUSY`` is 1 from an accepted APPLY, or from a reload that the core asked for, until its handshake ends. Shadow writes never wait, except that an access which starts while the APB registers are still in reset waits until the reset ends and completes on the sixth or seventh ``pclk`` edge after ``presetn`` rises.
+A write of ``CONTROL.APPLY`` while a handshake is in flight waits with ``apb_pready`` low until that handshake ends, and then takes the new shadows. ``STATUS.APPLY_BUSY`` is 1 from an accepted APPLY, or from a reload that the core asked for, until its handshake ends. Shadow writes never wait, except that an access which starts while the APB registers are still in reset waits until the reset ends and completes on the sixth or seventh ``pclk`` edge after ``presetn`` rises, or, for a read of ``COUNT_POINTS``, once its snapshot handshake ends.
 
 Resets
 ------
@@ -412,11 +414,11 @@ Resets
    * - ``rst_n`` released
      - Every bank clears the split marks of its 128 sets, which takes about 130 cycles, and the core requests the applied set from the APB domain by the configuration handshake. ``s_pts_tready`` stays low until both are done and the set is in use. A frame then starts with ``last_emitted`` at 0.
    * - ``presetn`` low
-     - ``apb_pready`` falls after the second or third ``pclk`` edge, as the APB registers enter reset, and an access still in flight then is lost. An access that completes on the edges before completes normally.
+     - ``apb_pready`` falls after the second or third ``pclk`` edge, as the APB registers enter reset. An access that completes on the edges before completes normally, and one still in flight then is lost. If the master still holds it when the reset ends, it is taken as an access that starts in the reset.
    * - ``presetn`` released
      - Shadows and the applied set return to their reset values. The core keeps the set it is using until the next ``APPLY``.
 
-While the core is in reset, ``STATUS.CORE_RESET`` reads 1. No handshake then runs, so a write of ``APPLY`` never waits: it copies the shadows into the applied set and completes at once, as often as it is written, and the core loads the last applied set once its reset ends. ``STATUS.CORE_RESET`` follows the core's own reset through a synchronizer, two to four ``pclk`` cycles after ``rst_n`` at both ends, and the ``COUNT_POINTS`` error follows it. A read of ``COUNT_POINTS`` that is already waiting when the core reset is seen ends with ``apb_pslverr``. After an APB reset the five other counter registers read 0 until the next snapshot, and a core reset leaves them as they were.
+While the core is in reset, ``STATUS.CORE_RESET`` reads 1. No handshake then runs, so a write of ``APPLY`` never waits: it copies the shadows into the applied set and completes at once, as often as it is written, and the core loads the last applied set once its reset ends. An APPLY written during a core reset leaves ``STATUS.APPLY_BUSY`` at 0. ``STATUS.CORE_RESET`` follows the core's own reset through a synchronizer, two to four ``pclk`` cycles after ``rst_n`` at both ends, and the ``COUNT_POINTS`` error follows it. A read of ``COUNT_POINTS`` that is already waiting when the core reset is seen ends with ``apb_pslverr``. After an APB reset the five other counter registers read 0 until the next snapshot, and a core reset leaves them as they were.
 
 Test modes
 ----------

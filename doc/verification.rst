@@ -72,7 +72,7 @@ The bench numbers the clock edges that follow each edge of a reset pin and deriv
      - waits
      - completes on 6
 
-``STATUS.CORE_RESET`` keeps the window of two to four ``pclk`` cycles that the Interface specification gives it. An access in flight when ``presetn`` falls completes if ``apb_pready`` is high on the first or second edge and is otherwise lost. Processes woken by a ``pclk`` edge take its number from the simulation time, because the monitor may not yet have counted it.
+``STATUS.CORE_RESET`` keeps the window of two to four ``pclk`` cycles that the Interface specification gives it. An access in flight when ``presetn`` falls completes if ``apb_pready`` is high on the first or second edge and is otherwise lost. If the master still holds it when the reset ends, it is taken as an access that starts in the reset. Processes woken by a ``pclk`` edge take its number from the simulation time, because the monitor may not yet have counted it.
 
 A run prints ``BENCH PASS`` as its last line only if every check held and at least one frame was checked. Otherwise it prints ``BENCH FAIL`` and calls ``$error``. A watchdog ends a run after 3 ms of simulated time, and every wait for frames, beats or an APB access has its own limit.
 
@@ -306,6 +306,8 @@ Not covered
 Aging is checked for conservation and for the timing of two idle cases. The pause of the epoch while a bank waits for eviction queue space cannot be seen at the ports, so the long stalls in ``backpressure`` check only that no point is lost or doubled.
 
 Which voxels spill is not predicted. The spill rule is checked at the end of each frame: every spilled code must lie below the largest code sent on ``m_vox_*`` in that frame. Under ``m_vox_*`` back-pressure, the larger code can still wait in the output register when the spilled voxel leaves, so the check is not made at the time of each transfer.
+
+The bench's APB master releases an access that an APB reset has lost, so an access held across the reset is not run. No read of ``COUNT_POINTS`` is set up in an APB reset either. The check that an access set up in the reset ends on the sixth edge would reject one, since such a read ends only once its snapshot handshake ends.
 
 The probe frames of the sweeps and of the APB reset case in ``config`` tell the sets apart by origin, scale, box and ``MIN_COUNT``. They cannot detect a mixed ``EMIT_LEVEL``, which changes only the split between the streams.
 
