@@ -200,7 +200,7 @@ These figures were measured in Verilator on the RTL with ``WINDOW_DEPTH`` 14, at
    * - ``banks``
      - 0.41
      - 23,153
-     - one bank 1.000 operations a cycle, 0.895 when every operation evicts, plane 4.000 and line 4.000 points a cycle
+     - one bank 1.000 operations a cycle, 0.895 with four a beat into one bank, three in four of them evicting, plane 4.000 and line 4.000 points a cycle
    * - ``window``
      - 1.16
      - 79,303
