@@ -227,7 +227,7 @@ endef
 $(HANDOFF_CHECK_DIR)/project_%.txt: $(VIEWS_DIR)/vsf.v $(VIEWS_DIR)/vsf.spef $(COMMON_INPUTS) \
   tests/handoff/block_timing.tcl $(HANDOFF_TIMING)
 	$(call handoff_session,project_$*,HANDOFF_CORNER=$$(echo $(lastword $(subst _, ,$*)) | tr a-z A-Z) \
-	  HANDOFF_SDC=constraints/vsf_$(firstword $(subst _, ,$*)).sdc $(if $(filter func_%,$*),HANDOFF_ARCS=1) \
+	  HANDOFF_SDC="constraints/vsf_$(firstword $(subst _, ,$*)).sdc constraints/vsf_macro.sdc" $(if $(filter func_%,$*),HANDOFF_ARCS=1) \
 	  HANDOFF_NETLIST=$(VIEWS_DIR)/vsf.v HANDOFF_SPEF=$(VIEWS_DIR)/vsf.spef,tests/handoff/block_timing.tcl)
 
 $(HANDOFF_CHECK_DIR)/written_%.txt: $(VIEWS_DIR)/vsf.v $(VIEWS_DIR)/vsf.spef $(VIEW_MODES:%=$(VIEWS_DIR)/vsf_%.sdc) \

@@ -11,10 +11,7 @@ set_load 15 [get_ports m_spl_*]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the macro has only a typical view, so its delays and its setup and hold
-# checks carry twice the derate. The timer scales a setup time by the late
-# factor and a hold time by the early one, so both check factors are 1.10.
+# the macro has only a typical view, so its delays carry twice the derate;
+# its setup and hold checks get theirs in vsf_macro.sdc
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_128x64]

@@ -1,1 +1,1 @@
-f28c36b426f7479bae22f3e5d4327fabe15332c6d6130e86013664dab361f7bf  release 1.1 (ECO 1), runs macro-1 and signoff-12
+57fc9f7ef5ac42e6923e2ce711f338f7acf2fadf1654a1b772c342d21d8732d3  release 1.1 (ECO 1), run eco1-4

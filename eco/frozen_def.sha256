@@ -1,1 +1,1 @@
-107c8f91dc07fe7a887ef614df9e0986dbc9dca62ede825389b7feda2132d60a  release 1.0, runs macro-1 and signoff-12
+2a6d95f846146f996fc6b5f921f01606d2e5d032e5b5607832180f237c925945  release 1.0, run signoff-4

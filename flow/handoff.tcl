@@ -44,6 +44,7 @@ if {$step eq "constraints"} {
   read_def $results/$stage.def
   read_spef $views/vsf.spef
   read_sdc constraints/vsf_$::env(VIEW_MODE).sdc
+  read_sdc constraints/vsf_macro.sdc
   write_sdc -no_timestamp -digits 3 $views/vsf_$::env(VIEW_MODE).sdc
   exit
 }
@@ -54,6 +55,7 @@ if {$step eq "constraints"} {
 read_db $results/$stage.odb
 set ::vsf_views 1
 read_sdc constraints/vsf_func.sdc
+read_sdc constraints/vsf_macro.sdc
 set_propagated_clock [all_clocks]
 read_spef $views/vsf.spef
 write_timing_model -library_name vsf_[string tolower $process] $views/vsf_[string tolower $process].lib

@@ -9,11 +9,11 @@ gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/vsf_func.sdc"]
+sdc = ["constraints/vsf_func.sdc", "constraints/vsf_macro.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vsf_shift.sdc"]
+sdc = ["constraints/vsf_shift.sdc", "constraints/vsf_macro.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -9,11 +9,11 @@ gds = "build/g1150/flow/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/g1150/src/constraints/vsf_func.sdc"]
+sdc = ["build/g1150/src/constraints/vsf_func.sdc", "constraints/vsf_macro.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/g1150/src/constraints/vsf_shift.sdc"]
+sdc = ["build/g1150/src/constraints/vsf_shift.sdc", "constraints/vsf_macro.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

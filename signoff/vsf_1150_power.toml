@@ -15,11 +15,11 @@ gds = "$base/flow/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["$base/src/constraints/vsf_func.sdc"]
+sdc = ["$base/src/constraints/vsf_func.sdc", "constraints/vsf_macro.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["$base/src/constraints/vsf_shift.sdc"]
+sdc = ["$base/src/constraints/vsf_shift.sdc", "constraints/vsf_macro.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -11,11 +11,11 @@ gds = "build/spares/flow/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/spares/src/constraints/vsf_func.sdc"]
+sdc = ["build/spares/src/constraints/vsf_func.sdc", "constraints/vsf_macro.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/spares/src/constraints/vsf_shift.sdc"]
+sdc = ["build/spares/src/constraints/vsf_shift.sdc", "constraints/vsf_macro.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

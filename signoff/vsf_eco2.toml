@@ -11,11 +11,11 @@ gds = "build/eco2/flow/7_eco.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/eco2/src/constraints/vsf_func.sdc"]
+sdc = ["build/eco2/src/constraints/vsf_func.sdc", "constraints/vsf_macro.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco2/src/constraints/vsf_shift.sdc"]
+sdc = ["build/eco2/src/constraints/vsf_shift.sdc", "constraints/vsf_macro.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

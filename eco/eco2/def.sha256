@@ -1,1 +1,1 @@
-533feb50d92bea01209c4d0a2c20ca81f3db5c8b956fd07192f9310874453835  release 1.4 (ECO 2 in metal on release 1.3), runs macro-1 and signoff-12
+eecbb5f32ff7a767f9dd2f7b9cc68cc5edbdb716a46c6984707f604b34f16756  release 1.4 (ECO 2 in metal on release 1.3), runs eco2-2 and eco2-7

@@ -7,14 +7,15 @@
 # (ID decode, not word != 0) AND (load, the read data term's enable) AND NOT
 # (snapshot load) into the D pin of prdata_q[8].
 
-# The A2 and B pins of spare_59_ao210 and spare_51_ao210 lie under their
-# clusters' tie trunks, which stay, and the router reached both on one M2
-# track with an end-of-line violation between them (runs eco2-1 and macro-1).
-avoid spare_59_ao210 spare_51_ao210
+# The A2 and B pins of spare_59_ao210 lie under its cluster's tie trunk,
+# which stays, and the router reached both on one M2 track with an
+# end-of-line violation between them, for lane 0 and for lane 1 alike
+# (run eco2-1).
+avoid spare_59_ao210
 
-lane0_noise    AO21x1   {g_lane[0].u_lane._3684_/A}                 {A1 g_lane[0].u_lane._0765_ A2 g_lane[0].u_lane._0766_ B g_lane[0].u_lane._0769_}
+lane0_noise    AO21x1   {remap11598/B}                              {A1 g_lane[0].u_lane._0765_ A2 g_lane[0].u_lane._0766_ B g_lane[0].u_lane._0769_}
 lane1_noise    AO21x1   {g_lane[1].u_lane._3576_/A}                 {A1 g_lane[1].u_lane._0603_ A2 g_lane[1].u_lane._0604_ B g_lane[1].u_lane._0609_}
 lane2_noise    AO21x1   {g_lane[2].u_lane._4822_/B}                 {A1 g_lane[2].u_lane._0757_ A2 g_lane[2].u_lane._0758_ B g_lane[2].u_lane._0761_}
 lane3_noise    AO21x1   {g_lane[3].u_lane._4802_/B}                 {A1 g_lane[3].u_lane._0840_ A2 g_lane[3].u_lane._0841_ B g_lane[3].u_lane._0845_}
-revision_id    NOR2x1   {}                                          {A u_apb_regs._0457_ B net8042}
+revision_id    NOR2x1   {}                                          {A u_apb_regs._0457_ B net8363}
 revision_bit   AO21x1   {u_apb_regs.prdata_q[8]$_DFFE_PP_/D}        {A1 revision_id A2 u_apb_regs._0835_ B u_apb_regs._1260_}

@@ -31,7 +31,7 @@ def read_changes(path):
 
 # cut leaf by leaf on wire ends and vias, as the wiring check reads the net,
 # because a cut by metal overlap opened the tie nets
-def prune(elements, pin_shapes, lost_shapes=()):
+def prune(elements, pin_shapes):
     nodes = {}
 
     def node(layer, x, y):
@@ -113,34 +113,6 @@ def prune(elements, pin_shapes, lost_shapes=()):
                 if a not in terminal:
                     alive.discard(k)
                     changed = True
-
-    # a cut chain that hangs off held metal stays but for the via onto the
-    # lost pin, because the held metal and the wire below it need the chain's
-    # metal for their minimum area
-    on_lost = {n for (layer, x, y), n in nodes.items()
-               if any(l == layer and r[0] <= x <= r[2] and r[1] <= y <= r[3] for l, r in lost_shapes)}
-    held_nodes = set()
-    for k in alive & protected:
-        held_nodes |= {edges[k][1], edges[k][2]} - {None}
-    removed = set(range(len(edges))) - alive
-    while removed:
-        component = {removed.pop()}
-        grown = True
-        while grown:
-            grown = False
-            ends = set()
-            for k in component:
-                ends |= {edges[k][1], edges[k][2]} - {None}
-            for k in list(removed):
-                if {edges[k][1], edges[k][2]} & ends:
-                    component.add(k)
-                    removed.discard(k)
-                    grown = True
-        ends = set()
-        for k in component:
-            ends |= {edges[k][1], edges[k][2]} - {None}
-        if ends & held_nodes and ends & on_lost:
-            alive |= {k for k in component if not ({edges[k][1], edges[k][2]} & on_lost)}
 
     kept = []
     for index, e in enumerate(elements):
@@ -279,10 +251,7 @@ def main():
             continue
         remaining = elements
         if change["loses"]:
-            lost_shapes = []
-            for inst, pin in change["loses"]:
-                lost_shapes += layout.pin_shapes(inst, pin, LEF)
-            remaining = prune(elements, pin_shapes, lost_shapes)
+            remaining = prune(elements, pin_shapes)
         segments = [e for e in remaining if e.kind() == "segment" and not e.held()]
         gains = change["gains"]
         if not gains:

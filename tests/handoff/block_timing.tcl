@@ -14,7 +14,9 @@ link_design vsf
 # extracted clock tree as they do at sign-off
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+foreach sdc $::env(HANDOFF_SDC) {
+  read_sdc $sdc
+}
 
 # figures under a temporary name, so that a session that stops leaves none
 set figures [open $::env(HANDOFF_FIGURES).part w]
