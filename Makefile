@@ -138,6 +138,21 @@ port-paths: $(FLOW_DIR)/$(PATHS_STAGE).odb
 
 .PHONY: port-paths
 
+# the worst setup and hold path to the macros' inputs of a stage in one mode
+# and corner, on the parasitics of a sign-off run:
+# make macro-paths MACRO_RUN=build/signoff/vsf MACRO_MODE=func MACRO_CORNER=FF
+MACRO_STAGE ?= 6_final
+MACRO_MODE ?= func
+MACRO_CORNER ?= SS
+MACRO_RUN ?= $(BUILD)/signoff/vsf
+macro-paths: $(FLOW_DIR)/$(MACRO_STAGE).odb
+	MACRO_STAGE=$(MACRO_STAGE) MACRO_MODE=$(MACRO_MODE) MACRO_CORNER=$(MACRO_CORNER) \
+	  MACRO_SPEF=$(MACRO_RUN)/parasitics/$(MACRO_CORNER).spef MACRO_SDC=constraints/vsf_$(MACRO_MODE).sdc \
+	  MACRO_EXTRA_SDC=constraints/vsf_macro.sdc MACRO_REPORT=$(REPORTS)/$(MACRO_STAGE).macro_paths_$(MACRO_MODE)_$(MACRO_CORNER).rpt \
+	  $(PNR_RUN) flow/macro_paths.tcl > $(LOGS)/$(MACRO_STAGE)_macro_paths.log 2>&1 || (tail -20 $(LOGS)/$(MACRO_STAGE)_macro_paths.log; exit 1)
+
+.PHONY: macro-paths
+
 # static drop of a stage at the typical corner with every cell at IR_ACTIVITY,
 # the macros at their budget: make ir-estimate IR_STAGE=3_place
 IR_STAGE ?= 3_place

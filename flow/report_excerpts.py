@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--run", required=True, help="the sign-off output folder")
     parser.add_argument("--name", required=True, help="the run's name in the run records")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--checks", nargs="+", default=list(SUMMARY_CHECKS),
+                        help="the checks of the summary, all of which the run must hold")
     arguments = parser.parse_args()
 
     run = pathlib.Path(arguments.run)
@@ -61,7 +63,7 @@ def main():
     if not isinstance(checks, dict):
         fail(f"{report_path}: no checks")
     lines = [header]
-    for name in SUMMARY_CHECKS:
+    for name in arguments.checks:
         if name not in checks:
             fail(f"{report_path}: no check {name}")
         check = checks[name]
