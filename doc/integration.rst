@@ -6,7 +6,7 @@ Integration notes
 Views
 -----
 
-``make handoff`` writes the views below to ``build/handoff`` from the final routed database, and ``make handoff-check`` checks them (run handoff-1). Each Liberty view is written in a session that loads only its own corner, from the functional constraints without the neighbours' driving cells, which the chip's own timing supplies. The views hold the block's derates in their setup and hold checks and leave them out of their delay arcs (clock to output and the clock tree). The chip must therefore derate the ``vsf`` instance as any cell, by 5% early and late on cell and net delays, and must not derate its checks. Timing through the macros rests on their typical-only view and is an estimate.
+``make handoff`` writes the views below to ``build/handoff`` from the final routed database, and ``make handoff-check`` checks them (run handoff-1). Each Liberty view is written in a session that loads only its own corner, from the functional constraints without the neighbours' driving cells, which the chip's own timing supplies. The views hold the block's derates in their setup and hold checks, the macros' 10% on their own setup and hold times included (``constraints/vsf_macro.sdc``), and leave them out of their delay arcs (clock to output and the clock tree). The chip must therefore derate the ``vsf`` instance as any cell, by 5% early and late on cell and net delays, and must not derate its checks. Timing through the macros rests on their typical-only view and is an estimate.
 
 .. list-table::
    :header-rows: 1

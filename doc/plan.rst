@@ -100,7 +100,7 @@ After a beat with ``s_pts_tlast`` the input stays closed while the front end emp
 Memories
 --------
 
-All 18 macros are ``fakeregfile_128x64`` (128 words of 64 bits, one read and one write port, 8.36 x 33.6 um, pins on M4 along the left edge). Sixteen form the eight bank pairs and two form the spill FIFO. Each sits behind ``vsf_ram_128x64``. The kit ships no usable simulation model and only a typical Liberty view, so the project has its own model, and the macro's delays and its setup and hold checks carry a 10% derate at every corner, twice that of the cells. Figures that rest on that view are estimates. Read data appears 218 ps after the rising edge in the view, so 240 ps late and 196 ps early with the derate, and the inputs need 50 ps of setup and hold in the view, 55 ps with the derate.
+All 18 macros are ``fakeregfile_128x64`` (128 words of 64 bits, one read and one write port, 8.36 x 33.6 um, pins on M4 along the left edge). Sixteen form the eight bank pairs and two form the spill FIFO. Each sits behind ``vsf_ram_128x64``. The kit ships no usable simulation model and only a typical Liberty view, so the project has its own model, and the macro's delays and its setup and hold checks carry a 10% derate at every corner, twice that of the cells. Figures that rest on that view are estimates. Read data appears 218 ps after the rising edge in the view, so 240 ps late and 196 ps early with the derate, and the inputs need 50 ps of setup and hold in the view, 55 ps with the derate. Synthesis and layout take the delay derate, and sign-off and the hand-off views add the check derate, so that the released databases keep the constraints that they were laid out with.
 
 Clocks, resets and modes
 ------------------------

@@ -1,7 +1,7 @@
 Releases
 ========
 
-Dufftown-VSF has six releases. Release 1.0 is the frozen design at 1.05 GHz. Release 1.1 changes its function by an ECO on the routed database of 1.0, and release 1.2, speed grade 1150, lays that function out anew for a core clock of 0.868 ns. Release 1.3 places the grade anew with spare cells, release 1.4 changes the function again in metal alone on 1.3, and release 1.5 lays 1.4's function out anew with less power as the next base. The frozen RTL, bench and flow stay as release 1.0 left them, and the lock holds ``rtl/`` and ``tb/``. Each later release is built from patches in its own copy under ``build/``, so that no release changes the files or the database of another.
+Dufftown-VSF has six releases. Release 1.0 is the frozen design at 1.05 GHz. Release 1.1 changes its function by an ECO on the routed database of 1.0, and release 1.2, speed grade 1150, lays that function out anew for a core clock of 0.868 ns. Release 1.3 places the grade anew with spare cells, release 1.4 changes the function again in metal alone on 1.3, and release 1.5 lays 1.4's function out anew with less power as the next base. The frozen RTL, bench and flow stay as release 1.0 left them, and the lock holds ``rtl/`` and ``tb/``. Each later release is built from patches in its own copy under ``build/``, so that no release changes the files or the database of another. Since commit 435fdc6 every release's sign-off and hand-off views take the macros' setup and hold derate (``constraints/vsf_macro.sdc``, Design plan, Memories), while synthesis and the flow keep the constraints that each release was laid out with, so every database is the one released. Each release meets the derate, and its timing checks and views were judged again with it (runs macro-1 and signoff-12).
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,7 @@ Release 1.0 is commit ae3df9e, the frozen design, with the RTL of the freeze (89
    * - setup slack, worst mode and corner
      - +24.6 ps (``func``, SS)
    * - hold slack, worst mode and corner
-     - +7.7 ps (FF)
+     - +7.7 ps (FF); +2.7 ps with the macros' check derate, at a spill macro's ``ren_in`` (run signoff-12)
    * - clock insertion delay and skew at SS
      - ``clk`` 367.2 ps and 34.1 ps, ``pclk`` 118.0 ps and 6.6 ps
    * - clock insertion delay and skew at FF
@@ -218,11 +218,11 @@ Its figures come from the grade's flow report (run 1150-5) and its whole sign-of
      - synthesis, sign-off size
    * - core clock, setup with 5% OCV
      - 1.05 GHz (1.1) and 0.868 ns (grade), 30 ps uncertainty
-     - met in ``func`` and ``shift`` at SS, TT and FF: +26.9, +90.2, +125.0 ps in ``func`` (``m_spl_tready`` into the spill output gate at SS), +609.1 ps in ``shift``
+     - met in ``func`` and ``shift`` at SS, TT and FF: +26.9, +90.2, +125.0 ps in ``func`` (``m_spl_tready`` into the spill output gate at SS), +609.1 ps in ``shift``, and +26.4, +85.2, +120.0 ps in ``func`` with the macros' check derate (a spill macro's ``ren_in`` at every corner, run signoff-12)
      - sign-off slack; flow report
    * - hold
      - 8 ps uncertainty
-     - met in both modes at every corner, +9.9 ps worst (FF), +26.4 ps at SS
+     - met in both modes at every corner, +9.9 ps worst (FF), +26.4 ps at SS; +7.8 ps at FF with the macros' check derate, at a bank macro's ``wdata_in[35]`` (run signoff-12)
      - sign-off slack; flow report
    * - port budgets
      - 380, 380, 520 ps and 2.5 ns
@@ -326,11 +326,11 @@ Its sign-off configuration, ``signoff/vsf_1150_spares.toml``, has the grade's lo
      - synthesis, sign-off size
    * - core clock, setup with 5% OCV
      - 1.05 GHz (1.1) and 0.868 ns (grade), 30 ps uncertainty
-     - met in ``func`` and ``shift`` at SS, TT and FF: +21.2, +90.9, +125.9 ps in ``func`` (the lanes' range check at SS), +638.1 ps in ``shift``; ``m_spl_tready`` into the spill output gate +40.4 ps in the flow's report, against +19.7 ps for 1.2, after the split
+     - met in ``func`` and ``shift`` at SS, TT and FF: +21.2, +90.9, +125.9 ps in ``func`` (the lanes' range check at SS), +638.1 ps in ``shift``, and +21.1, +85.9, +120.9 ps in ``func`` with the macros' check derate (a spill macro's ``ren_in`` at every corner, run signoff-12); ``m_spl_tready`` into the spill output gate +40.4 ps in the flow's report, against +19.7 ps for 1.2, after the split
      - sign-off slack; flow report
    * - hold
      - 8 ps uncertainty
-     - met in both modes at every corner, +9.9 ps worst (FF), +30.4 ps at SS
+     - met in both modes at every corner, +9.9 ps worst (FF), +30.4 ps at SS; +5.3 ps at FF with the macros' check derate, at a bank macro's ``raddr_in[3]`` (run signoff-12)
      - sign-off slack; flow report
    * - port budgets
      - 380, 380, 520 ps and 2.5 ns
@@ -447,11 +447,11 @@ The figures of 1.4 come from runs eco2-2, eco2-7 and signoff-8 on the DEF of 1.4
      - synthesis, sign-off size
    * - core clock, setup with 5% OCV
      - 1.05 GHz (1.1) and 0.868 ns (grade), 30 ps uncertainty
-     - met in ``func`` and ``shift`` at SS, TT and FF: +20.2, +89.3, +125.6 ps in ``func`` (lane 2's range check at SS), +638.1 ps in ``shift``; the patch's endpoints within 3.4 ps of 1.3 in the flow's timer, lane 0's ``out_valid`` +107.6 ps at SS
+     - met in ``func`` and ``shift`` at SS, TT and FF: +20.2, +89.3, +125.6 ps in ``func`` (lane 2's range check at SS), +638.1 ps in ``shift``, and +20.2, +84.3, +120.6 ps in ``func`` with the macros' check derate (run signoff-12); the patch's endpoints within 3.4 ps of 1.3 in the flow's timer, lane 0's ``out_valid`` +107.6 ps at SS
      - sign-off slack; flow report
    * - hold
      - 8 ps uncertainty
-     - met in both modes at every corner, +9.9 ps worst (FF), +30.4 ps at SS; the patch's endpoints +38.9 ps or more at FF
+     - met in both modes at every corner, +9.9 ps worst (FF), +30.4 ps at SS; +5.3 ps at FF with the macros' check derate, at a bank macro's ``raddr_in[3]`` (run signoff-12); the patch's endpoints +38.9 ps or more at FF
      - sign-off slack; flow report
    * - port budgets
      - 380, 380, 520 ps and 2.5 ns
@@ -554,6 +554,8 @@ The whole sign-off:
 
 Known weaknesses of every release:
 
+* The macros' setup and hold derate (``constraints/vsf_macro.sdc``) is read by sign-off, the hand-off views and the views' check, but not by synthesis and the flow, which keep the constraints that each release was laid out with. The flow's hold repair therefore holds each macro input to the view's 50 ps, and the 55 ps that sign-off asks for is met by the margin of the released layouts: hold at FF at a macro input has +2.7 ps in 1.0, +2.9 ps in 1.1, +7.8 ps in 1.2, +5.3 ps in 1.3, +5.3 ps in 1.4 and +6.4 ps in 1.5 (run signoff-12). A release laid out anew must read the derate in its flow too. The layouts made so at commit ad001c2 failed the clock skew target (82.4 ps in 1.0 and 1.1, from a two-drive buffer that the clock-net repair put on the trunk) and the scan chain list check of 1.3, and left 1.5 +1.2 ps of setup at a spill macro, so they were not released (run macro-1).
+* With the derate, only the timing checks and the views were judged again (run signoff-12). The other checks stand from run signoff-11 on the same databases, and ``runs/signoff.csv`` keeps that run's figures, whose hold figures no longer hold for 1.0 to 1.5; the next whole run writes them again with ``--record``.
 * Four mutants survive, on 1.0 and on the patched copies alike (runs mutants-1, eco1-2 and eco2-3): ``key_valid[1]`` stuck at 0 against window entry 11, count bit 1 of window entry 6 in output slot 2 stuck at 0, the spill skid's shift by one held on for lane 2, and bit 1 of the age tick count cleared while the epoch is paused. The first three look unreachable, but the equivalence tool left each undecided. The fourth changes the epoch only under patterns of bank holds that no port stimulus tried has produced.
 * Timing through the macros, the power and the drop rest on the macros' typical-only view and on the 1.5 mW a macro that the specification adds, so they are estimates.
 * On the scan-ordered workload 98% of the voxels leave on the spill stream, so the second pass sorts nearly the whole frame (Integration notes, Known limits).
@@ -594,5 +596,5 @@ Release 1.5:
 * The comparison with 1.4 drives one bank (bank 5) with ``test_en`` at 0, compares the eviction data only while a bank asserts ``ev_valid``, runs in two states, and rests on the top's timing of ``end_frame``, frame gaps and reset lengths (Verification, Release 1.5). Its side bench runs only the reset configuration, without APB traffic.
 * The assertion that the spill unit's registered read condition matches the FIFO and stage state runs only in the four-state simulator, since Verilator builds of the bench do not enable assertions.
 * A bank's code macro is not written by the reset walk, so its words stay undefined until their first install. They are read only behind the valid bit, and the four-state and start-state runs pass.
-* Setup at SS moved from +20.2 to +17.5 ps and hold at FF from +9.9 to +8.4 ps (run signoff-9), on an input path into the counter increment and on a scan path between eviction slots.
+* Setup at SS moved from +20.2 to +17.5 ps and hold at FF from +9.9 to +8.4 ps (run signoff-9), on an input path into the counter increment and on a scan path between eviction slots. With the macros' check derate, hold at FF is +6.4 ps at a bank macro's ``waddr_in[6]`` (run signoff-12).
 * The power figures of the measures come from layouts of their own, which differ by placement; the clock tree's buffers alone moved by up to 0.7 mW between them (run power-3).

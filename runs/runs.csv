@@ -71,3 +71,5 @@ signoff-10,6_final,release 1.0 from the commit of release 1.5,,,,,,,make final s
 release-6,6_final,release 1.5,17.5,0.0,8.4,0,0,20418,release run of 2960a6f with the record of signoff-9: SIGNOFF FAIL on the router rules tool item alone; 29 passed; lock 3 of 3; record 34 of 34
 path-1,6_final,release 1.5,17.3,,,,,,paths through the stem of s_pts_tkeep[17] in the flow timer: five hold buffers (108.4 ps SS and 56.5 ps FF) serve the input slice register m_data[273] (hold +27.8 ps at FF); the counter increment[14] has hold +87.5 ps at FF and setup +17.3 ps at SS
 signoff-11,all,releases 1.0 to 1.5 from a fresh clone of 21826c9,17.5,0.0,7.7,0,0,,make signoff THREADS=8 SIGNOFF_FLAGS=--record in two lanes in 12692 s: six DEFs byte for byte; every own check passed; six sign-offs SIGNOFF OPEN with the router tool item alone; record unchanged; least memory available 2.3 GiB
+macro-1,6_final,releases 1.0 to 1.5 laid out again with the macros' check derate at ad001c2,11.7,0.0,8.7,0,0,20486,trial layouts (1.0's flow figures given); 1.0's sign-off SIGNOFF OPEN with the router tool item alone but clk skew 82.4 ps and a view read-back 5.5 ps off; 1.1 skew 82.4 ps; 1.3 scan chain list 8 of 9; not released; the released layouts meet the derate (probe on sign-off's parasitics)
+signoff-12,all,releases 1.0 to 1.5 as released with the macros' check derate,17.5,0.0,2.7,,,,timing checks (--only timing) and the views' check of every release at 435fdc6: all passed; DEFs byte for byte; 1.4's first timing run killed for memory with four runs side by side and run again
