@@ -38,3 +38,7 @@ CI runs ``.ci/run``, which runs ``make test`` in a fresh clone with an empty ``H
      - 1,293
      - otherwise idle machine, after run signoff-11; six final DEFs checked and ``make schedule-bad`` passed
      -
+   * - 2870629, the macros' check derate read by sign-off and the views
+     - 1,610
+     - otherwise idle machine, after run signoff-12; six final DEFs checked (each that of its release), ``make schedule-bad`` and 1.5's comparison (10 of 10) passed, and every early check read the derate
+     -
