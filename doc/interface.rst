@@ -238,7 +238,7 @@ From the accepted ``s_pts_tlast`` beat to ``m_vox_tlast`` the frame end takes ab
 Throughput
 ----------
 
-The block accepts a beat in every cycle while no back-pressure reaches the input. Each bank takes one update a cycle, and at most four in any five cycles while each of its updates evicts, so points of one beat that share a bank, or a bank that evicts on every update, hold the input back. On scan-ordered input it sustains at least three points per cycle, measured as the points accepted divided by the cycles from the first accepted beat of the workload to the last, with both outputs always ready. The spill stream takes at most two voxels a cycle, so a frame that spills a share ``f`` of its voxels with ``p`` points a voxel is limited to ``2p/f`` points a cycle.
+The block accepts a beat in every cycle while no back-pressure reaches the input. Each bank takes one update a cycle, less up to one cycle for each update that evicts, and four in every five cycles when every update evicts (evictions taken as they come, at most four a cycle). Points of one beat that share a bank, and evictions in a bank that has an update every cycle, therefore hold the input back. On scan-ordered input it sustains at least three points per cycle, measured as the points accepted divided by the cycles from the first accepted beat of the workload to the last, with both outputs always ready. The spill stream takes at most two voxels a cycle, so a frame that spills a share ``f`` of its voxels with ``p`` points a voxel is limited to ``2p/f`` points a cycle.
 
 The testbench workload is a synthetic rotating scan: 32 beams with elevations spread evenly from -15 to +15 degrees, an azimuth step of 0.2 degrees (1,800 columns a turn), a range of 25 - 15 cos(2 azimuth) m, coordinates in units of 1 cm, points ordered by azimuth and then by beam, four to a beat, intensity (37 beam + 11 column) mod 256 and flags ``1 << (beam mod 8)``. The configuration has the origin at (-4096, -4096, -2048), a scale of 0x000A on every axis (about 25.6 cm voxels, 2.12 points a voxel) and every other register at its reset value. The run sends two frames of 512 columns (16,384 points each). Both output streams are always ready.
 

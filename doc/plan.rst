@@ -81,7 +81,7 @@ Each bank holds 128 accumulators, direct mapped by the set, in a pair of 128 x 6
 
 A bank issues one operation a cycle: an update from its queue, or a scrub or flush operation in a free slot. Its stages are issue (both macros read at the set), read (macro data and forwarding), update (tag compare, merge, eviction decision) and write (both macros written, eviction queued; from release 1.5 the code's macro only on an install, as Power gives). The read stage forwards from three sources, newest first: the update stage, the write stage, and a register that holds the last completed write for one more cycle. The third source is needed because an operation issued three cycles after a write to its set is read on the same edge as that write, and the macro's read-during-write value is undefined. The result equals serial execution in arrival order.
 
-The eviction queue has four entries and works by credit. Each issued operation takes a credit, which returns at the write stage if the operation evicts nothing, or when the collector takes its eviction. A bank therefore issues every cycle while few operations evict, and an eviction never waits inside the pipeline. A credit that carries an eviction comes back five cycles after its issue at the earliest, so a bank whose every operation evicts issues at most four in five cycles.
+The eviction queue has four entries and works by credit. Each issued operation takes a credit, which returns at the write stage if the operation evicts nothing, or when the collector takes its eviction. An operation that evicts nothing returns its credit four cycles after its issue, in time for that cycle's issue, so a bank that issues every cycle has all four credits out and misses one issue at each eviction, and an eviction never waits inside the pipeline. A credit that carries an eviction comes back five cycles after its issue at the earliest, so a bank whose every operation evicts issues at most four in five cycles.
 
 The age epoch advances every ``AGE.TICK`` cycles and pauses while any bank is held by a full eviction queue, so a stamp difference can't wrap past ``AGE.LIMIT`` under back-pressure. The scrubber takes free slots and is granted one slot in every 16 cycles at least, so it visits each of the 128 sets within 2,048 cycles (32 epochs at the smallest tick of 64).
 
