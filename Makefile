@@ -301,11 +301,27 @@ CI_ECO2_FUNCTION_CPUS ?= 8-10
 CI_POWER_FUNCTION_CPUS ?= 11-14
 CI_ECO2_CPUS ?= 7-10
 
+# Survivors 0, 28 and 108 of the mutant check, proved by k-induction to
+# change no signal of their unit, on the sorter and window or the spill unit
+# with their neighbours free; each property is also run on a reachable
+# instance of its mutant, where it must fail, and its covers must be reached.
+# The window and sorter are those of every release, the spill unit that of
+# releases 1.0 to 1.4.
+MUTANT_PROOFS_DIR ?= $(BUILD)/mutant_proofs
+mutant-proofs:
+	$(PYTHON) tests/mutants/run_proofs.py --out $(MUTANT_PROOFS_DIR) --jobs 4
+
+# in CI, beside ECO 2's function checks
+ci-mutant-proofs:
+	taskset -c $(CI_ECO2_FUNCTION_CPUS) $(PYTHON) tests/mutants/run_proofs.py --out $(MUTANT_PROOFS_DIR) --jobs 3
+
+.PHONY: mutant-proofs ci-mutant-proofs
+
 # the patched copies are made first, since two makes that both judge a copy's
 # key at once would race on its key file
 test:
 	$(MAKE) -j1 eco2-src power-src schedule-bad
-	$(MAKE) -j3 --output-sync=recurse test-frozen test-eco2-function test-power-function
+	$(MAKE) -j4 --output-sync=recurse test-frozen test-eco2-function test-power-function ci-mutant-proofs
 	$(MAKE) -j5 --output-sync=recurse test-eco1 test-1150 test-spares test-eco2 test-power
 
 test-frozen:

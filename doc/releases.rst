@@ -90,7 +90,7 @@ Building each release
 
 ``make handoff-check`` and its counterparts check the views, and ``make model`` runs the reference model on its hand-worked cases. ``make port-paths`` and ``make ir-estimate`` report the named port paths and the estimated drop of a stage, ``make g1150-STEP``, ``make spares-STEP`` and ``make power-STEP`` run one step in the grade's, the base's or 1.5's copy (with ``P_STEP=N`` for the first N power measures alone), ``make eco2-paths`` compares the patch's endpoints with 1.3, and ``make eco2-pictures`` draws the change.
 
-``make test`` is the test command that CI runs. It first makes the patched copies of 1.4 and 1.5, then builds and checks release 1.0 while the bench, mutants and coverage of 1.4's and 1.5's copies and 1.5's comparison with 1.4 run on CPUs that the build leaves idle. ECO 1, the grade, the base of 1.3 with ECO 2's metal stage after it, and release 1.5 then run side by side, each on its own CPU set with eight threads, and every final DEF is checked against its release's hash. ``runs/ci.rst`` gives the CI times. The latest, at commit 95ad0b4, is 1,694 s beside a clean-clone sign-off.
+``make test`` is the test command that CI runs. It first makes the patched copies of 1.4 and 1.5, then builds and checks release 1.0 while the bench, mutants and coverage of 1.4's and 1.5's copies, 1.5's comparison with 1.4 and the proofs of three surviving mutants (``make mutant-proofs``) run on CPUs that the build leaves idle. ECO 1, the grade, the base of 1.3 with ECO 2's metal stage after it, and release 1.5 then run side by side, each on its own CPU set with eight threads, and every final DEF is checked against its release's hash. ``runs/ci.rst`` gives the CI times. The latest, at commit 95ad0b4, is 1,694 s beside a clean-clone sign-off.
 
 ``make signoff`` runs every part: it makes the patched copies, then runs ``signoff/schedule.py`` with two lanes side by side, each on a CPU set of its own (CPUs 0 to 7 and 8 to 14 by default, ``SIGNOFF_LANE_A`` and ``SIGNOFF_LANE_B``) with eight threads, since one sign-off peaks at about 16 GiB and three at once ran out of the machine's 48 GiB (run signoff-10). Lane A builds release 1.0's layout, whose DEF gives every later layout its pins, and then runs the parts of 1.0, 1.1 (on 1.0's routed database) and 1.2. Lane B synthesizes 1.2 while 1.0's layout is built, waits for 1.0's DEF and runs 1.3, 1.4 (on 1.3's routed database) and 1.5. A part is ``make signoff-frozen``, ``signoff-eco1``, ``signoff-1150``, ``signoff-spares``, ``signoff-eco2`` or ``signoff-power``: the layout and views, the final DEF against its hash, every own check and the sign-off. Every part runs whatever the others did, and the scheduler prints each step's wall time and peak memory (the largest sum of the resident sets under the step's make, sampled every two seconds) and lists every failure at the end. ``make schedule-bad``, part of ``make test``, runs the scheduler on a stand-in for make with one failing step and passes only if every step ran, the waiting lane waited, and the scheduler exited 1 naming that step; it fails on a copy of the scheduler that ignores failures.
 
@@ -556,7 +556,7 @@ Known weaknesses of every release:
 
 * The macros' setup and hold derate (``constraints/vsf_macro.sdc``) is read by sign-off, the hand-off views and the views' check, but not by synthesis and the flow, which keep the constraints that each release was laid out with. The flow's hold repair therefore holds each macro input to the view's 50 ps, and the 55 ps that sign-off asks for is met by the margin of the released layouts: hold at FF at a macro input has +2.7 ps in 1.0, +2.9 ps in 1.1, +7.8 ps in 1.2, +5.3 ps in 1.3, +5.3 ps in 1.4 and +6.4 ps in 1.5 (run signoff-12). A release laid out anew must read the derate in its flow too. The layouts made so at commit ad001c2 failed the clock skew target (82.4 ps in 1.0 and 1.1, from a two-drive buffer that the clock-net repair put on the trunk) and the scan chain list check of 1.3, and left 1.5 +1.2 ps of setup at a spill macro, so they were not released (run macro-1).
 * With the derate, only the timing checks and the views were judged again (run signoff-12). The other checks stand from run signoff-11 on the same databases, and ``runs/signoff.csv`` keeps that run's figures, whose hold figures no longer hold for 1.0 to 1.5; the next whole run writes them again with ``--record``.
-* Four mutants survive, on 1.0 and on the patched copies alike (runs mutants-1, eco1-2 and eco2-3): ``key_valid[1]`` stuck at 0 against window entry 11, count bit 1 of window entry 6 in output slot 2 stuck at 0, the spill skid's shift by one held on for lane 2, and bit 1 of the age tick count cleared while the epoch is paused. The first three look unreachable, but the equivalence tool left each undecided. The fourth changes the epoch only under patterns of bank holds that no port stimulus tried has produced.
+* Four mutants survive, on 1.0 and on the patched copies alike (runs mutants-1, eco1-2 and eco2-3): ``key_valid[1]`` stuck at 0 against window entry 11, count bit 1 of window entry 6 in output slot 2 stuck at 0, the spill skid's shift by one held on for lane 2, and bit 1 of the age tick count cleared while the epoch is paused. The first three are equivalent mutants: the equivalence tool left each undecided, and the property checker proves that none changes a signal of its unit in functional mode (``make mutant-proofs``, run mutants-3). The fourth is not equivalent, and changes the epoch only under patterns of bank holds that no port stimulus tried has produced.
 * Timing through the macros, the power and the drop rest on the macros' typical-only view and on the 1.5 mW a macro that the specification adds, so they are estimates.
 * On the scan-ordered workload 98% of the voxels leave on the spill stream, so the second pass sorts nearly the whole frame (Integration notes, Known limits).
 * The zero-flag cases under back-pressure, scan and aging are judged by the reference model and the counters only. A zero-flag frame offered while the window still holds entries of the frame before rides on the window run of ECO 1 and of the grade, and passes, but the four-state run does not cover it (Verification, ECO 1).

@@ -318,7 +318,7 @@ The split marks after a core reset are checked only by the 1,024 lone points of 
 Mutants
 -------
 
-Sign-off's mutant check of this bench catches 28 of 30 mutants over all modules and 18 of 20 in control logic (run mutants-2 in the run record mutants-1). ``split_rate`` in ``window`` catches the ready look-ahead term for a shift of six, because two spilled and two kept keys a beat with ``m_vox_*`` ready one cycle in two must still give 3.0 points a cycle. ``every_order`` catches count bit 1 of entries 0 and 1 in output slot 3. Each of these was also rebuilt alone in a copy of the RTL. Four survivors remain. Each was rebuilt alone and passes all twelve runs, and none has a proof of equivalence: the equivalence tool left 0, 28 and 108 undecided on the block and on wrappers of the window and the spill unit.
+Sign-off's mutant check of this bench catches 28 of 30 mutants over all modules and 18 of 20 in control logic (run mutants-2 in the run record mutants-1). ``split_rate`` in ``window`` catches the ready look-ahead term for a shift of six, because two spilled and two kept keys a beat with ``m_vox_*`` ready one cycle in two must still give 3.0 points a cycle. ``every_order`` catches count bit 1 of entries 0 and 1 in output slot 3. Each of these was also rebuilt alone in a copy of the RTL. Four survivors remain. Each was rebuilt alone and passes all twelve runs. The equivalence tool left 0, 28 and 108 undecided on the block and on wrappers of the window and the spill unit (run mutants-1), so ``make mutant-proofs`` proves them with the open property checker instead (run mutants-3). Each proof runs the real RTL of its unit, with the ports that its neighbours drive left free, the clock free and the core reset free after the first edge in reset, and shows by k-induction that the signal the mutant changes never differs from the mutated one where the unit uses it. The sorter and window carry the lemmas that the sorter's stages and the window's entries are in order, that every valid entry is at or above ``last_emitted`` and that ``ready`` leaves room for four keys; the spill unit carries the skid and FIFO bounds and the same room in ``ready``. The proofs hold in functional mode (``scan_en`` low), as the bench runs. Each property also runs on a reachable instance of its mutant (entry 3 in place of 11, entry 2 in place of 6, lane 0 in place of 2), where it must fail, and cover statements reach key 1 taken with ten entries, four keys spilled while entry 6 is held, and three voxels in the skid. The three are therefore equivalent mutants, which no test can catch; they stay on sign-off's list of survivors.
 
 .. list-table::
    :header-rows: 1
@@ -328,13 +328,13 @@ Sign-off's mutant check of this bench catches 28 of 30 mutants over all modules 
      - status
    * - window, ``key_valid[1]`` stuck at 0 against entry 11
      - ``deep_ranks``: the window at 14 entries behind a stalled ``m_vox_*`` at ``EMIT_LEVEL`` ``WINDOW_DEPTH - 4``, then keys that rank among entries 10 to 13, one and four a beat
-     - looks unreachable, because a key enters only while the registered ``ready`` holds the window at 10 entries or fewer; undecided
+     - equivalent, proved: a key enters only while the registered ``ready`` holds the window at 10 entries or fewer
    * - window, count bit 1 of entry 6 into slot 2 stuck at 0
      - ``every_order``: keys leaving with the smallest entries in every order, with ``m_vox_*`` always ready and ready one cycle in two and in three
-     - looks unreachable, because it needs four spilled keys ahead of an entry and no entry lies below ``last_emitted``; undecided
+     - equivalent, proved: entry 6 reaches slot 2 only behind four spilled keys, and no entry lies below ``last_emitted``
    * - spill skid, ``popped == 1`` stuck at 1 for lane 2
      - ``skid_holds``: spilled keys from lanes 1 to 3 alone, two and three a beat, with ``m_spl_*`` taking a word in sixteen cycles
-     - looks unreachable, because with a full FIFO and two voxels held ``ready`` is low and the skid is not clocked; undecided
+     - equivalent, proved: with a full FIFO and two voxels held ``ready`` is low and the skid is not clocked
    * - age tick count, bit 1 stuck at 0 while the epoch is paused
      - ``age_under_holds``: 768 low codes under one-cycle bank holds every sixth cycle at ``TICK`` 64 and ``LIMIT`` 200
      - not equivalent; it runs the epoch fast only under hold patterns that the ports have not produced

@@ -27,7 +27,7 @@ flow-7,6_final,synthesized depth 14 final,15.9,0.0,10.4,0,0,20227,outline frozen
 routing-1,6_final,synthesized depth 14 final,,,,0,0,,sign-off routing alone: inside opens shorts top_layer top_supply_layer pass; rules stops at DRT-0233 (tool item)
 clock-1,6_final,synthesized depth 14 final,,,,,,,clock target on sign-off's parasitics: clk 367.2 ps insertion 34.1 ps skew at SS; earlier 251.1 ps withdrawn
 handoff-1,6_final,synthesized depth 14 final,,,,,,,hand-off views from the final database; 53 view items pass; read-back arcs within 2 ps at SS TT FF
-mutants-1,,rtl 89a1260,,,,,,,mutant check on the new bench: 28 of 30 and 18 of 20 caught; 4 survivors, none proved equivalent
+mutants-1,rtl,89a1260,,,,,,,mutant check on the new bench: 28 of 30 and 18 of 20 caught; 4 survivors; none proved equivalent
 signoff-4,6_final,synthesized depth 14 final,met,0.0,met,0,0,20227,whole sign-off of the frozen commit ae3df9e from a clean clone: SIGNOFF OPEN with the router tool item alone; 27 passed; every own check passed
 release-1,6_final,synthesized depth 14 final,met,0.0,met,0,0,20227,release run of ae3df9e: SIGNOFF FAIL on the router rules tool item alone; 28 passed; record 34 of 34
 signoff-5,6_final,synthesized depth 14 final,met,0.0,met,0,0,20227,whole sign-off of the frozen design at d2d9397 from a clean clone: SIGNOFF OPEN with the router tool item alone; 28 passed; record 34 of 34; final DEF byte for byte that of signoff-4
@@ -73,3 +73,4 @@ path-1,6_final,release 1.5,17.3,,,,,,paths through the stem of s_pts_tkeep[17] i
 signoff-11,all,releases 1.0 to 1.5 from a fresh clone of 21826c9,17.5,0.0,7.7,0,0,,make signoff THREADS=8 SIGNOFF_FLAGS=--record in two lanes in 12692 s: six DEFs byte for byte; every own check passed; six sign-offs SIGNOFF OPEN with the router tool item alone; record unchanged; least memory available 2.3 GiB
 macro-1,6_final,releases 1.0 to 1.5 laid out again with the macros' check derate at ad001c2,11.7,0.0,8.7,0,0,20486,trial layouts (1.0's flow figures given); 1.0's sign-off SIGNOFF OPEN with the router tool item alone but clk skew 82.4 ps and a view read-back 5.5 ps off; 1.1 skew 82.4 ps; 1.3 scan chain list 8 of 9; not released; the released layouts meet the derate (probe on sign-off's parasitics)
 signoff-12,all,releases 1.0 to 1.5 as released with the macros' check derate,17.5,0.0,2.7,,,,timing checks (--only timing) and the views' check of every release at 435fdc6: all passed; DEFs byte for byte; 1.4's first timing run killed for memory with four runs side by side and run again
+mutants-3,rtl,sorter and window; spill unit,,,,,,,survivors 0 28 and 108 proved equivalent by k-induction (window 412 s; spill under 1 s); each property failed on a reachable instance of its mutant; covers reached
