@@ -1,5 +1,5 @@
 flow-3: the whole flow again, timed on extracted parasitics after routing
-========================================================================
+=========================================================================
 
 After run flow-2, the routed stages write the extracted parasitics to a SPEF file and read it back, and the detailed route stage repairs on them. ``make gds pictures`` then ran every stage again on the same netlist, since the shared settings had changed. Every stage up to the global route gave the same figures as in run flow-2, to the tenth of a picosecond.
 

@@ -1,5 +1,5 @@
 power-4: whole sign-off runs of release 1.5 on the development build
-===================================================================
+====================================================================
 
 ``signoff run signoff/vsf_1150_power.toml`` ran twice on the development build, on CPUs 0 to 7, each on a layout of run power-2 that had routed. Neither wrote the record, so each ends with the record item in error. Run power-dev1 judged the first routed layout, with the spill patch whose frame end still decided ``tlast`` on the FIFO read and the eviction queue written as one array. Run power-dev2 judged the second, with both corrected.
 

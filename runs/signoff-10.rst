@@ -1,5 +1,5 @@
 signoff-10: release 1.0's part of make signoff from the commit of release 1.5
-============================================================================
+=============================================================================
 
 Release commit 2960a6f was cloned into a second empty folder with an empty build folder and an empty ``HOME``, and ``make final signoff-frozen CPUS=8-14 THREADS=8`` ran there beside run signoff-9, as the first step of running ``make signoff`` two configurations at a time. It rebuilt release 1.0 and ran its own checks, all of which passed:
 
