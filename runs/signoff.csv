@@ -23,7 +23,7 @@ vsf,core_area_um2,32796.8
 vsf,die_area_um2,34414.6
 vsf,excepted_endpoints,1686
 vsf,exceptions,17
-vsf,hold_slack_ns,0.007683
+vsf,hold_slack_ns,0.002683
 vsf,max_delays_ns,5.952
 vsf,period_ns,0.952
 vsf,power_mw,114.776
@@ -55,11 +55,11 @@ vsf_1150,core_area_um2,32796.8
 vsf_1150,die_area_um2,34414.6
 vsf_1150,excepted_endpoints,1686
 vsf_1150,exceptions,17
-vsf_1150,hold_slack_ns,0.009892
+vsf_1150,hold_slack_ns,0.007768
 vsf_1150,max_delays_ns,5.868
 vsf_1150,period_ns,0.868
 vsf_1150,power_mw,122.893
-vsf_1150,setup_slack_ns,0.026899
+vsf_1150,setup_slack_ns,0.026396
 vsf_1150,synth_cells,85222
 vsf_1150,timed_endpoints,76175
 vsf_1150,wire_length_um,679299
@@ -87,7 +87,7 @@ vsf_1150_power,core_area_um2,32796.8
 vsf_1150_power,die_area_um2,34414.6
 vsf_1150_power,excepted_endpoints,1686
 vsf_1150_power,exceptions,17
-vsf_1150_power,hold_slack_ns,0.008386
+vsf_1150_power,hold_slack_ns,0.006429
 vsf_1150_power,max_delays_ns,5.868
 vsf_1150_power,period_ns,0.868
 vsf_1150_power,power_mw,102.361
@@ -119,11 +119,11 @@ vsf_1150_spares,core_area_um2,32796.8
 vsf_1150_spares,die_area_um2,34414.6
 vsf_1150_spares,excepted_endpoints,1686
 vsf_1150_spares,exceptions,17
-vsf_1150_spares,hold_slack_ns,0.009912
+vsf_1150_spares,hold_slack_ns,0.005321
 vsf_1150_spares,max_delays_ns,5.868
 vsf_1150_spares,period_ns,0.868
 vsf_1150_spares,power_mw,123.415
-vsf_1150_spares,setup_slack_ns,0.02116
+vsf_1150_spares,setup_slack_ns,0.02113
 vsf_1150_spares,synth_cells,85222
 vsf_1150_spares,timed_endpoints,76379
 vsf_1150_spares,wire_length_um,688801
@@ -151,7 +151,7 @@ vsf_eco1,core_area_um2,32796.8
 vsf_eco1,die_area_um2,34414.6
 vsf_eco1,excepted_endpoints,1686
 vsf_eco1,exceptions,17
-vsf_eco1,hold_slack_ns,0.007894
+vsf_eco1,hold_slack_ns,0.002894
 vsf_eco1,max_delays_ns,5.952
 vsf_eco1,period_ns,0.952
 vsf_eco1,power_mw,114.781
@@ -183,7 +183,7 @@ vsf_eco2,core_area_um2,32796.8
 vsf_eco2,die_area_um2,34414.6
 vsf_eco2,excepted_endpoints,1686
 vsf_eco2,exceptions,17
-vsf_eco2,hold_slack_ns,0.009912
+vsf_eco2,hold_slack_ns,0.005321
 vsf_eco2,max_delays_ns,5.868
 vsf_eco2,period_ns,0.868
 vsf_eco2,power_mw,123.419
