@@ -231,7 +231,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - The macros' setup and hold times entered every corner as their typical view gives them (50 ps), because the constraints derated only the macros' delay arcs. Release 1.1's worst hold path (+7.9 ps at FF) ends on a spill macro's ``ren_in`` with that unguarded hold time.
      - serious
      - The macros' check derates are 1.10 early and late, since the timer scales a hold time by the early factor and a setup time by the late one: 55 ps of setup and hold at every input. They stand in ``constraints/vsf_macro.sdc``, which every sign-off configuration and the hand-off views read. Each released database meets them, so none is laid out again; layouts made anew with them failed clock and scan targets that the released ones meet.
-     - run macro-1 (the check factors read off the library times, every release's macro inputs timed before and after, the new layouts' failures); each release's timing checks and view check with the derates (run signoff-12)
+     - run macro-1 (the check factors read off the library times, every release's macro inputs timed before and after, the new layouts' failures); each release's timing checks and view check with the derates (run signoff-12); every check of every release with them, from a fresh clone (run signoff-13)
 
 Second review
 -------------

@@ -42,7 +42,7 @@ Dufftown-VSF has six releases. Release 1.0 is the frozen design at 1.05 GHz. Rel
      - ``build/power/flow/6_final``
      - ``make power-check``, b9eeb5b0…1c65
 
-No release is signed off. Each whole sign-off ends in SIGNOFF OPEN with the router check's rules item as the only open item, a tool item (README, Open item). A release run, ``signoff run CONFIGURATION --release``, allows no open item and therefore ends in SIGNOFF FAIL on that item alone. Each release leaves the earlier ones unchanged. The whole ``make signoff`` from a fresh clone of commit 21826c9 rebuilt the final DEFs of all six releases byte for byte, passed every own check of each, and ended each sign-off in SIGNOFF OPEN with the router tool item alone (run signoff-11).
+No release is signed off. Each whole sign-off ends in SIGNOFF OPEN with the router check's rules item as the only open item, a tool item (README, Open item). A release run, ``signoff run CONFIGURATION --release``, allows no open item and therefore ends in SIGNOFF FAIL on that item alone. Each release leaves the earlier ones unchanged. The whole ``make signoff`` from a fresh clone of commit 21826c9 rebuilt the final DEFs of all six releases byte for byte, passed every own check of each, and ended each sign-off in SIGNOFF OPEN with the router tool item alone (run signoff-11). It did so again from a fresh clone of commit 4fad6e7, where every check of every release reads the macros' check derate (run signoff-13).
 
 Building each release
 ---------------------
@@ -146,6 +146,8 @@ The whole command ran once from a fresh clone of commit 21826c9, with an empty b
      - 28.3 GiB
 
 Lane A ended after 10,545 s and lane B after 12,692 s. Each sign-off took 27 to 37 minutes of its part. The peak of a step counts shared pages once for each process, so the peaks of two steps do not add; the machine's least available memory over the run, 2.3 GiB of 47 GiB, is the measure that counts, and it leaves no room for a third lane or for other work beside the two (Known weaknesses).
+
+The command ran again from a fresh clone of commit 4fad6e7 in 16,858 s (4 h 41 min) and ended with exit 0 (run signoff-13). Every part took 6% to 61% longer than above, with the same final DEFs, verdicts and figures but those that the derate moves; the least available memory was 5.3 GiB. The proofs of run mutants-3 ran beside it at nice 19 for its first 35 minutes.
 
 Release 1.0
 -----------
@@ -555,7 +557,6 @@ The whole sign-off:
 Known weaknesses of every release:
 
 * The macros' setup and hold derate (``constraints/vsf_macro.sdc``) is read by sign-off, the hand-off views and the views' check, but not by synthesis and the flow, which keep the constraints that each release was laid out with. The flow's hold repair therefore holds each macro input to the view's 50 ps, and the 55 ps that sign-off asks for is met by the margin of the released layouts: hold at FF at a macro input has +2.7 ps in 1.0, +2.9 ps in 1.1, +7.8 ps in 1.2, +5.3 ps in 1.3, +5.3 ps in 1.4 and +6.4 ps in 1.5 (run signoff-12). A release laid out anew must read the derate in its flow too. The layouts made so at commit ad001c2 failed the clock skew target (82.4 ps in 1.0 and 1.1, from a two-drive buffer that the clock-net repair put on the trunk) and the scan chain list check of 1.3, and left 1.5 +1.2 ps of setup at a spill macro, so they were not released (run macro-1).
-* With the derate, only the timing checks and the views were judged again (run signoff-12). The other checks stand from run signoff-11 on the same databases, and ``runs/signoff.csv`` keeps that run's figures, whose hold figures no longer hold for 1.0 to 1.5; the next whole run writes them again with ``--record``.
 * Four mutants survive, on 1.0 and on the patched copies alike (runs mutants-1, eco1-2 and eco2-3): ``key_valid[1]`` stuck at 0 against window entry 11, count bit 1 of window entry 6 in output slot 2 stuck at 0, the spill skid's shift by one held on for lane 2, and bit 1 of the age tick count cleared while the epoch is paused. The first three are equivalent mutants: the equivalence tool left each undecided, and the property checker proves that none changes a signal of its unit in functional mode (``make mutant-proofs``, run mutants-3). The fourth is not equivalent, and changes the epoch only under patterns of bank holds that no port stimulus tried has produced.
 * Timing through the macros, the power and the drop rest on the macros' typical-only view and on the 1.5 mW a macro that the specification adds, so they are estimates.
 * On the scan-ordered workload 98% of the voxels leave on the spill stream, so the second pass sorts nearly the whole frame (Integration notes, Known limits).

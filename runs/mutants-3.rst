@@ -1,7 +1,7 @@
 mutants-3: proofs of three surviving mutants
 ============================================
 
-Survivors 0, 28 and 108 of sign-off's mutant check pass every run of the bench, and the equivalence tool left each undecided (run mutants-1). This run proves with the open property checker (SymbiYosys 0.68 with Yices 2.7.0) that none of them changes a signal of its unit, so they are equivalent mutants. The window and sorter are the same in all six releases; the spill unit is 1.0's up to 1.4, and 1.5's no longer carries survivor 108. ``make mutant-proofs`` ran at commit c53f28c with the files of this run, beside the two-lane ``make signoff`` of run signoff-13, at nice 19::
+Survivors 0, 28 and 108 of sign-off's mutant check pass every run of the bench, and the equivalence tool left each undecided (run mutants-1). This run proves with the open property checker (SymbiYosys 0.68 with Yices 2.7.0) that none of them changes a signal of its unit, so they are equivalent mutants. The window and sorter are the same in all six releases; the spill unit is 1.0's up to 1.4, and 1.5's no longer carries survivor 108. ``make mutant-proofs`` ran on the files that commit 2ec89b8 holds, beside the two-lane ``make signoff`` of run signoff-13, at nice 19::
 
     python3 tests/mutants/run_proofs.py --out build/mutant_proofs --jobs 4
 

@@ -74,3 +74,4 @@ signoff-11,all,releases 1.0 to 1.5 from a fresh clone of 21826c9,17.5,0.0,7.7,0,
 macro-1,6_final,releases 1.0 to 1.5 laid out again with the macros' check derate at ad001c2,11.7,0.0,8.7,0,0,20486,trial layouts (1.0's flow figures given); 1.0's sign-off SIGNOFF OPEN with the router tool item alone but clk skew 82.4 ps and a view read-back 5.5 ps off; 1.1 skew 82.4 ps; 1.3 scan chain list 8 of 9; not released; the released layouts meet the derate (probe on sign-off's parasitics)
 signoff-12,all,releases 1.0 to 1.5 as released with the macros' check derate,17.5,0.0,2.7,,,,timing checks (--only timing) and the views' check of every release at 435fdc6: all passed; DEFs byte for byte; 1.4's first timing run killed for memory with four runs side by side and run again
 mutants-3,rtl,sorter and window; spill unit,,,,,,,survivors 0 28 and 108 proved equivalent by k-induction (window 412 s; spill under 1 s); each property failed on a reachable instance of its mutant; covers reached
+signoff-13,all,releases 1.0 to 1.5 from a fresh clone of 4fad6e7,17.5,0.0,2.7,0,0,,make signoff THREADS=8 SIGNOFF_FLAGS=--record with the macros' check derate in every check; two lanes in 16858 s: six DEFs byte for byte; every own check passed; six sign-offs SIGNOFF OPEN with the router tool item alone (DRT-0233 again); record rewritten with the derate's hold and setup figures; least memory available 5.3 GiB
