@@ -90,7 +90,7 @@ Building each release
 
 ``make handoff-check`` and its counterparts check the views, and ``make model`` runs the reference model on its hand-worked cases. ``make port-paths`` and ``make ir-estimate`` report the named port paths and the estimated drop of a stage, ``make g1150-STEP``, ``make spares-STEP`` and ``make power-STEP`` run one step in the grade's, the base's or 1.5's copy (with ``P_STEP=N`` for the first N power measures alone), ``make eco2-paths`` compares the patch's endpoints with 1.3, and ``make eco2-pictures`` draws the change.
 
-``make test`` is the test command that CI runs. It first makes the patched copies of 1.4 and 1.5, then builds and checks release 1.0 while the bench, mutants and coverage of 1.4's and 1.5's copies, 1.5's comparison with 1.4 and the proofs of three surviving mutants (``make mutant-proofs``) run on CPUs that the build leaves idle. ECO 1, the grade, the base of 1.3 with ECO 2's metal stage after it, and release 1.5 then run side by side, each on its own CPU set with eight threads, and every final DEF is checked against its release's hash. ``runs/ci.rst`` gives the CI times. The latest, at commit 95ad0b4, is 1,694 s beside a clean-clone sign-off.
+``make test`` is the test command that CI runs. It first makes the patched copies of 1.4 and 1.5, then builds and checks release 1.0 while the bench, mutants and coverage of 1.4's and 1.5's copies, 1.5's comparison with 1.4 and the proofs of three surviving mutants (``make mutant-proofs``) run on CPUs that the build leaves idle. ECO 1, the grade, the base of 1.3 with ECO 2's metal stage after it, and release 1.5 then run side by side, each on its own CPU set with eight threads, and every final DEF is checked against its release's hash. ``runs/ci.rst`` gives the CI times. The latest, at commit 3bbeb27, is 1,980 s on an otherwise idle machine, with the mutant proofs.
 
 ``make signoff`` runs every part: it makes the patched copies, then runs ``signoff/schedule.py`` with two lanes side by side, each on a CPU set of its own (CPUs 0 to 7 and 8 to 14 by default, ``SIGNOFF_LANE_A`` and ``SIGNOFF_LANE_B``) with eight threads, since one sign-off peaks at about 16 GiB and three at once ran out of the machine's 48 GiB (run signoff-10). Lane A builds release 1.0's layout, whose DEF gives every later layout its pins, and then runs the parts of 1.0, 1.1 (on 1.0's routed database) and 1.2. Lane B synthesizes 1.2 while 1.0's layout is built, waits for 1.0's DEF and runs 1.3, 1.4 (on 1.3's routed database) and 1.5. A part is ``make signoff-frozen``, ``signoff-eco1``, ``signoff-1150``, ``signoff-spares``, ``signoff-eco2`` or ``signoff-power``: the layout and views, the final DEF against its hash, every own check and the sign-off. Every part runs whatever the others did, and the scheduler prints each step's wall time and peak memory (the largest sum of the resident sets under the step's make, sampled every two seconds) and lists every failure at the end. ``make schedule-bad``, part of ``make test``, runs the scheduler on a stand-in for make with one failing step and passes only if every step ran, the waiting lane waited, and the scheduler exited 1 naming that step; it fails on a copy of the scheduler that ignores failures.
 

@@ -42,3 +42,7 @@ CI runs ``.ci/run``, which runs ``make test`` in a fresh clone with an empty ``H
      - 1,610
      - otherwise idle machine, after run signoff-12; six final DEFs checked (each that of its release), ``make schedule-bad`` and 1.5's comparison (10 of 10) passed, and every early check read the derate
      -
+   * - 3bbeb27, which adds the proofs of three surviving mutants (``ci-mutant-proofs`` on CPUs 8 to 10) and the figures that run signoff-13 recorded
+     - 1,980
+     - otherwise idle machine, after run signoff-13; six final DEFs checked (each that of its release), ``make schedule-bad`` and 1.5's comparison (10 of 10) passed; the proofs held, their bad cases failed and their covers were reached, the window proof in 1,050 s beside ECO 2's function checks
+     -
